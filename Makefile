@@ -3,8 +3,9 @@ SHELL = /bin/bash
 
 NUM_CORES ?= 8
 ROUTE_CORES ?= 12
-# Detailed routing holds about 3 GB a thread at this size, and 12 threads ran out of the machine's 47 GB.
-DRT_CORES ?= 8
+# Detailed routing holds 45 to 49 GB at this size, however many threads it runs, so the machine needs swap
+# beside its 47 GB of memory.
+DRT_CORES ?= 12
 FLOW_VARIANT ?= base
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
