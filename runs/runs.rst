@@ -52,3 +52,21 @@ fast corner; overflow is global routing's; area is the standard-cell area in um2
      - 0; M2 demand 546,916 against 819,211
      - not run
      - utilization 52.0% (cells and macros over the core)
+   * - trial-3, detailed routing on the second global routing
+     - as trial-3, second global routing
+     - detailed routing, stopped at 60% of its second pass
+     - not read
+     - not read
+     - not read
+     - 0 at global routing
+     - 53,600 after the first pass; 28,285 at 60% of the second
+     - as above
+   * - trial-4
+     - commit f5b6e98 (RTL freeze), flow of commit 1560b6c
+     - global routing; detailed routing stopped in its second pass
+     - -0.0023 at global routing (both corners in one session)
+     - -0.014
+     - none after repair, 2,552 hold buffers in all (10 ps margin)
+     - 0 at global routing
+     - 54,890 after the first pass
+     - utilization 52.2% after global routing (cells and macros over the core)

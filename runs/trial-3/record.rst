@@ -168,3 +168,25 @@ Next
 - Global placement removed the port buffer of ``scan_out[1]``, whose tie it shared, so the stitch joined the port
   straight to a flop that also drives logic; the electrical check would flag it. scan_stitch.py now gives such a
   port a buffer of its own. That was seen on a copy of 3_2_place_iop.odb with the port buffer removed, not in a run.
+
+Detailed routing on the second global routing
+---------------------------------------------
+
+A second detailed routing ran on the database of the second global routing, in a flow variant of its own, on 8
+threads. Pin access took 15 minutes. The first pass took 74 minutes and ended with 53,600 violations, against 70,199
+from the first global routing, with 1.34 m of wire and 2.40 million vias:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    333      0     98      0     23      0      2      0
+   EOL                  0      0   2479      0    240      0    139      0      2      0      2      0      0
+   Metal Spacing      146      0   1045      0   2179      0    260      0     21      0     36      0      2
+   Recheck             40      0  13804      0   7594      0   1350      0    132      0     31      0      2
+   Short                0      4   3071     69    429     26    270     12     90      7     53      3      0
+   eolKeepOut           0      0  17874      0    905      0    800      0     21      0      6      0      0
+
+The second pass reached 60% with 28,285 violations after about an hour, while trial-4's placement and tree shared
+the machine and 16 GB of swap were in use. It was stopped there to give trial-4's detailed routing the memory. The
+M2 end-of-line keep-out and the rechecks beside cell pins are two thirds of what is left, so M2 pin access, not
+global congestion, is what the router spends its time on.
