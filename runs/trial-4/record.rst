@@ -3,7 +3,7 @@ Trial 4: the frozen RTL to global routing
 
 This run rebuilt the design from synthesis on the frozen RTL (commit f5b6e98, flow of commit 1560b6c) through the
 clock tree and global routing, and started detailed routing on 12 threads. Detailed routing was still in its second
-pass when the run had to end, so it was stopped, and there is no routed database, GDS or final netlist. Stages ran
+pass at the end of the working period, so it was stopped, and there is no routed database, GDS or final netlist. Stages ran
 on 8 threads, global routing on 12.
 
 Stage times and sizes
@@ -31,7 +31,7 @@ Stage times and sizes
      - 45 min
      - no overflow, 1.75 m of wire
    * - detailed routing
-     - stopped after 1 h 45 min
+     - stopped after 2 h 40 min
      - pin access 9 min, first pass 45 min, second pass not finished
 
 Clock tree
@@ -151,7 +151,9 @@ wire and 2.42 million vias:
    Short                0      2   3357     63    427     17    237      6     79      6     50      4      6
    eolKeepOut           0      0  18762      0    908      0    699      0     36      0      6      0      0
 
-The second pass reported 10% after 5 minutes and had not reported 20% 45 minutes later. As in trial-3, the M2
+The second pass reported 10% after 5 minutes and had not reported 20% an hour and 40 minutes later, with all
+12 threads busy and 13 GB of the router's memory in swap; the run was stopped there at the end of the working
+period. As in trial-3, the M2
 end-of-line keep-out and the rechecks beside cell pins make up most of the count, while M5 to M7 stay nearly empty.
 
 Not run on this design
@@ -164,9 +166,9 @@ crossings and gate-level simulation) and the own checks on a final netlist.
 Next
 ----
 
-- Detailed routing must fit one working period, or be split: with an end iteration set, the routed database of the
-  first passes can be written and routing resumed from it.
-- The M2 count comes from pin access among abutting cells at 52% utilization with no placement padding. A
+- Detailed routing must finish inside one working period. The installed router has no supported way to resume a
+  stopped routing from its database, so a split at an end iteration would start its passes again.
+- The M2 count points to pin access among abutting cells at 52% utilization with no placement padding. A
   detailed-placement padding of one site and a higher M2 adjustment are the candidates, to be judged on the first
   pass's count and time.
 - Trace the late ``clk`` leaf in lane 2 and the macros' arrivals on routed parasitics before changing the tree.

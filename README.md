@@ -56,8 +56,8 @@ Every miss of a check stands in signoff/pending with its figure. Beyond those:
   on M2, 0.40 on M3, 0.25 on M4, 0.15 above) cut M2's demand by a third at global routing and the first pass's count
   from 70,199 to 53,600 (trial-3); trial-4's first pass took 45 minutes on 12 threads and left 54,890, two thirds of
   them M2 end-of-line keep-outs and rechecks beside cell pins, and its second pass was far slower. The next step is
-  pin access at M2 (placement padding, a higher M2 adjustment), and routing split at an end iteration so that a pass
-  is kept across working periods (runs/trial-4).
+  pin access at M2 (placement padding, a higher M2 adjustment), judged on the first pass, since the router cannot
+  resume a stopped routing (runs/trial-4).
 - Detailed routing holds 45 to 49 GB at this size whatever its thread count; on the 47 GB machine it runs with a
   swap file.
 - The routed checks of the sign-off command (routing, antenna, grid, parasitics, slack in every mode at SS and FF,
@@ -100,7 +100,7 @@ This builds the GDS (`make final`, which reruns only the stages whose inputs cha
 the scan chain trace and the scan shift simulation through every chain on the final netlist, insertion delay and skew
 at SS and FF, the Vt mix and utilization, the floorplan check and the four-state simulation. A build from a clean
 checkout takes more than seven hours on 8 to 12 threads (trial-4: synthesis 30 minutes, placement 50, clock tree 25,
-global routing 45, detailed routing not finished in 1 h 45 min), and detailed routing needs about 50 GB of memory.
+global routing 45, detailed routing not finished in 2 h 40 min), and detailed routing needs about 50 GB of memory.
 `make signoff-bad` shows each own check failing on a damaged input.
 
 ## Layout of the repository
