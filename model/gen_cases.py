@@ -110,6 +110,42 @@ def registers(a, noise, move_limit=255):
     return model.Registers(arith.rf_from_float(a), arith.rf_from_float(noise), move_limit, thresholds).encode()
 
 
+# BIN EDGES
+def edge_noise(gram, a, command, tone, slot, step, exponents):
+    """Smallest noise register, over the given exponents, at which a change of one unit in the last place of a
+    member's row energy moves its table index after the command. The noise enters only the denominators, so every
+    candidate is judged on the final inverse of one run."""
+    words, _ = quantize(gram)
+    block = model.SrpModel(words, registers(a, 0.0), linear_table())
+    block.run(command)
+    engine = block.engine
+    store = engine.stores[tone]
+    members = engine.members()
+    monitor = model.Monitor()
+    energies = model.row_energies(store, members, monitor)
+    moved = dict(energies)
+    moved[slot] = (energies[slot][0] + step, energies[slot][1])
+
+    def index(values, noise):
+        return model.sinr_records(store, members, values, engine.a, engine.a_squared, noise, monitor)[slot][0]
+
+    for exponent in exponents:
+        low, high = arith.MANTISSA_LOW, arith.MANTISSA_HIGH - 1
+        first = index(energies, (low, exponent))
+        if first == index(energies, (high, exponent)):
+            continue
+        while high - low > 1:
+            middle = (low + high) // 2
+            if index(energies, (middle, exponent)) == first:
+                low = middle
+            else:
+                high = middle
+        for mantissa in range(max(arith.MANTISSA_LOW, high - 64), min(arith.MANTISSA_HIGH - 1, high + 64)):
+            if index(energies, (mantissa, exponent)) != index(moved, (mantissa, exponent)):
+                return math.ldexp(mantissa, exponent)
+    raise SystemExit(f"no noise puts slot {slot} of tone group {tone} at a bin edge")
+
+
 # CASES
 def workload():
     rng = np.random.default_rng(6)
@@ -238,6 +274,63 @@ def seq_corners():
     return gram, registers(1.0, 2.0 ** -8), commands
 
 
+def round_edges():
+    """Two rounding corners of the lane. Stations 0 and 1 have a row energy whose exact sum lies on a rounding step,
+    with nothing for NORM_R to drop, and the noise puts their denominator just above a bin edge, so that one unit less
+    in the energy moves the index. Station 4 lies almost in the span of stations 2 and 3, with a Schur complement of about 4a, and its
+    correlations make the first bordering entry u_0 = x - j exactly, whose Q part is a negative power of two."""
+    gram = np.zeros((TONE_GROUPS, STATIONS, STATIONS), dtype=complex)
+    gram[:, 0, 0] = 3806
+    gram[:, 1, 1] = 1015
+    gram[:, 0, 1] = 1376 - 44j
+    gram[:, 2, 2] = 30000
+    gram[:, 3, 3] = 26000
+    gram[:, 2, 3] = 9000 + 5000j
+    gram[:, 2, 4] = -27753 - 28245j
+    gram[:, 3, 4] = -7032 - 2798j
+    gram[:, 4, 4] = 53921
+    commands = [
+        model.encode_command(EVALUATE, [0, 1], 8, 0),
+        model.encode_command(EVALUATE, [2, 3, 4], 8, 0),
+    ]
+    noise = edge_noise(gram, 1.0, commands[0], 24, 0, -1, range(-60, -30))
+    return gram, registers(1.0, noise), commands
+
+
+def short_energy():
+    """A pair whose row energy is about 2^-24, so that its accumulator holds 25 bits and the leading one sits at
+    bit 24, with the noise putting the denominator just above a bin edge."""
+    gram = np.zeros((TONE_GROUPS, STATIONS, STATIONS), dtype=complex)
+    gram[:, 0, 0] = 2073
+    gram[:, 1, 1] = 533
+    gram[:, 0, 1] = 265 + 3j
+    commands = [model.encode_command(EVALUATE, [0, 1], 8, 0)]
+    noise = edge_noise(gram, 1.0, commands[0], 29, 0, -1, range(-46, -36))
+    return gram, registers(1.0, noise), commands
+
+
+def cancel_search():
+    """Stations 0 to 2 with G_12 (G_00 + a) = G_10 G_02, so that B_12 of the group of three is zero in exact
+    arithmetic and the lane keeps only a rounding residue near 2^-34. The search takes all three and then swaps
+    station 0 for the orthogonal station 3, whose downdate adds that residue, shifted right by nine places in the
+    aligner, to a value near 2^-13. The norms of stations 1 and 2 vary by tone group, and the noise puts one
+    member's denominator in tone group 11 just above a bin edge."""
+    rng = np.random.default_rng(0)
+    gram = np.zeros((TONE_GROUPS, STATIONS, STATIONS), dtype=complex)
+    first_norm = 511
+    gram[:, 0, 0] = first_norm
+    gram[:, 0, 1] = -960 + 1088j
+    gram[:, 0, 2] = 1344 - 320j
+    gram[:, 1, 2] = np.conj(gram[0, 0, 1]) * gram[0, 0, 2] / (first_norm + 1)
+    gram[:, 3, 3] = 60000
+    gram[:, 1, 1] = int(abs(gram[0, 0, 1]) ** 2 / first_norm) + 2 + rng.integers(0, 3000, size=TONE_GROUPS)
+    floor_2 = np.floor(abs(gram[0, 0, 2]) ** 2 / first_norm + abs(gram[0, 1, 2]) ** 2 / gram[:, 1, 1].real) + 2
+    gram[:, 2, 2] = floor_2 + rng.integers(0, 3000, size=TONE_GROUPS)
+    commands = [model.encode_command(SEARCH, [0, 1, 2, 3], 3, 4)]
+    noise = edge_noise(gram, 1.0, commands[0], 11, 1, -1, range(-60, -20))
+    return gram, registers(1.0, noise), commands
+
+
 BUILDERS = {
     "workload": workload,
     "zero_gram": zero_gram,
@@ -248,6 +341,9 @@ BUILDERS = {
     "large_a": large_a,
     "den_saturated": den_saturated,
     "seq_corners": seq_corners,
+    "round_edges": round_edges,
+    "short_energy": short_energy,
+    "cancel_search": cancel_search,
 }
 
 # Cases with a rate table of their own
@@ -255,6 +351,14 @@ TABLES = {
     "large_a": linear_table,
     "den_saturated": linear_table,
     "seq_corners": lambda: linear_table(256),
+    "round_edges": linear_table,
+    "short_energy": linear_table,
+    "cancel_search": linear_table,
+}
+
+# Corners that a case exists to reach, as the model's monitor counts them
+REQUIRED_EVENTS = {
+    "round_edges": ["u Q part a negative power of two"],
 }
 
 
@@ -282,6 +386,9 @@ def run_case(name, write=True):
         reference = block.run_float(command)
         accuracy = block.accuracy() if outcome.moves else (0.0, None, 0)
         summary.append((command, outcome, reference, accuracy))
+    missing = [event for event in REQUIRED_EVENTS.get(name, []) if not block.monitor.events[event]]
+    if missing:
+        raise SystemExit(f"{name}: the model never reached {', '.join(missing)}")
 
     if write:
         folder = CASES / name
@@ -360,9 +467,14 @@ STATUS[12:8]). Lines c * 18 + 2 to c * 18 + 17 are ranked entries 0 to 15 as RES
 is shorter.
 
 The rate table holds the capacity log2(1 + SINR) at the lower edge of each bin, capped at 12 bit/s/Hz, in bits [15:0].
-Entry 0 is zero. Bits [31:16] hold the bin number, which the rate unit must ignore. The cases large_a and
-den_saturated use a table that rises by 32 a bin, so that the score is the sum of every member's table indices and
-a change of any one index shows. seq_corners rises by 256 a bin, so that its scores reach the limit of 65,535.
+Entry 0 is zero. Bits [31:16] hold the bin number, which the rate unit must ignore. The cases large_a,
+den_saturated, round_edges, short_energy and cancel_search use a table that rises by 32 a bin, so that the score is
+the sum of every member's table indices and a change of any one index shows. seq_corners rises by 256 a bin, so that
+its scores reach the limit of 65,535.
+
+In round_edges, short_energy and cancel_search the noise register is the smallest value that puts one member's
+denominator just above a bin edge, so that a row energy one unit lower in its last place moves that member's index.
+A rounding error anywhere on the path to that energy then changes the score.
 
 .. list-table::
    :header-rows: 1
@@ -385,6 +497,13 @@ DESCRIPTIONS = {
                "without a channel, N = 2^-10",
     "den_saturated": "stations 0 and 1 with a cross-correlation far above their norms, 2 and 3 sound, a = 1, N = 2^30",
     "seq_corners": "orthogonal stations with scores at the limit, station 1 without a channel, a = 1",
+    "round_edges": "a pair whose row energy lies on a rounding step, with N putting its denominator at a bin "
+                   "edge, and a station almost in the span of two others whose bordering entry u_0 has a Q part of "
+                   "exactly -1, a = 1",
+    "short_energy": "a pair whose row energy of about 2^-24 fills 25 bits of the accumulator, with N putting its "
+                    "denominator at a bin edge, a = 1",
+    "cancel_search": "stations 0 to 2 whose B_12 cancels to a rounding residue near 2^-34, which a swap's downdate "
+                     "adds to a value near 2^-13, with N putting one denominator at a bin edge, a = 1",
 }
 
 

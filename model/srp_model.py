@@ -92,6 +92,10 @@ class Monitor:
         magnitude = max(abs(real), abs(imag))
         if magnitude:
             self.note(label, magnitude.bit_length())
+        # A negative power of two is one bit wider than its ones' complement, so the normalizer takes a step of its own.
+        for part, name in ((real, "I"), (imag, "Q")):
+            if part < 0 and -part == magnitude and magnitude & (magnitude - 1) == 0:
+                self.events[f"{label} {name} part a negative power of two"] += 1
         return arith.norm_c(real, imag)
 
     def norm_r(self, label, terms):

@@ -211,3 +211,44 @@ def test_linear_table_score_is_index_sum():
     indices = {0: list(range(32)), 5: [255] * 32}
     _, score = model.rate_and_score(indices, table, [0] * model.THRESHOLDS)
     assert score == sum(range(32)) + 255 * 32
+
+
+# BIN-EDGE CASES
+@pytest.mark.parametrize("name", ["round_edges", "short_energy", "cancel_search"])
+def test_bin_edge_case_moves_with_one_unit_of_energy(monkeypatch, name):
+    gram, register_words, commands = gen_cases.BUILDERS[name]()
+    words, _ = gen_cases.quantize(gram)
+    table = gen_cases.linear_table()
+    expected = model.SrpModel(words, register_words, table).run(commands[0]).result
+    original = model.row_energies
+
+    def one_unit_low(store, members, monitor):
+        return {slot: (mantissa - 1 if mantissa else 0, exponent)
+                for slot, (mantissa, exponent) in original(store, members, monitor).items()}
+
+    monkeypatch.setattr(model, "row_energies", one_unit_low)
+    assert model.SrpModel(words, register_words, table).run(commands[0]).result != expected
+
+
+def test_round_edges_reaches_a_negative_power_of_two():
+    _, monitor = gen_cases.run_case("round_edges", write=False)
+    assert monitor.events["u Q part a negative power of two"] > 0
+
+
+def test_missed_corner_is_caught(monkeypatch):
+    original = gen_cases.round_edges
+
+    def moved_station():
+        gram, register_words, commands = original()
+        gram[:, 2, 4] += 1j
+        return gram, register_words, commands
+
+    monkeypatch.setitem(gen_cases.BUILDERS, "round_edges", moved_station)
+    with pytest.raises(SystemExit):
+        gen_cases.run_case("round_edges", write=False)
+
+
+def test_missing_bin_edge_is_caught():
+    gram, _, commands = gen_cases.short_energy()
+    with pytest.raises(SystemExit):
+        gen_cases.edge_noise(gram, 1.0, commands[0], 29, 0, -1, range(-20, -10))

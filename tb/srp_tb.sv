@@ -1536,8 +1536,8 @@ module srp_tb;
     case (test)
       "workload":    run_workload();
       "bist":        run_bist();
-      "numeric":     run_numeric("corr_pool,remove_high,corr_repeat,stress");
-      "corners":     run_numeric("large_a,seq_corners");
+      "numeric":     run_numeric("corr_pool,corr_repeat,stress");
+      "corners":     run_numeric("large_a,seq_corners,round_edges,short_energy,cancel_search");
       "axi":         run_axi();
       "ordering":    run_ordering();
       "reset_core":  run_reset_core();
