@@ -112,9 +112,10 @@ def registers(a, noise, move_limit=255):
 
 # BIN EDGES
 def edge_noise(gram, a, command, tone, slot, step, exponents):
-    """Smallest noise register, over the given exponents, at which a change of one unit in the last place of a
+    """First noise register value, over the given exponents, at which a change of one unit in the last place of a
     member's row energy moves its table index after the command. The noise enters only the denominators, so every
-    candidate is judged on the final inverse of one run."""
+    candidate is judged on the final inverse of one run without noise. The command's moves must therefore not depend
+    on the noise."""
     words, _ = quantize(gram)
     block = model.SrpModel(words, registers(a, 0.0), linear_table())
     block.run(command)
@@ -277,8 +278,9 @@ def seq_corners():
 def round_edges():
     """Two rounding corners of the lane. Stations 0 and 1 have a row energy whose exact sum lies on a rounding step,
     with nothing for NORM_R to drop, and the noise puts their denominator just above a bin edge, so that one unit less
-    in the energy moves the index. Station 4 lies almost in the span of stations 2 and 3, with a Schur complement of about 4a, and its
-    correlations make the first bordering entry u_0 = x - j exactly, whose Q part is a negative power of two."""
+    in the energy moves the index. Station 4 lies almost in the span of stations 2 and 3, with a Schur complement of
+    about 4a, and its correlations make the first bordering entry u_0 = x - j exactly, whose Q part is a negative
+    power of two."""
     gram = np.zeros((TONE_GROUPS, STATIONS, STATIONS), dtype=complex)
     gram[:, 0, 0] = 3806
     gram[:, 1, 1] = 1015
@@ -324,8 +326,8 @@ def cancel_search():
     gram[:, 1, 2] = np.conj(gram[0, 0, 1]) * gram[0, 0, 2] / (first_norm + 1)
     gram[:, 3, 3] = 60000
     gram[:, 1, 1] = int(abs(gram[0, 0, 1]) ** 2 / first_norm) + 2 + rng.integers(0, 3000, size=TONE_GROUPS)
-    floor_2 = np.floor(abs(gram[0, 0, 2]) ** 2 / first_norm + abs(gram[0, 1, 2]) ** 2 / gram[:, 1, 1].real) + 2
-    gram[:, 2, 2] = floor_2 + rng.integers(0, 3000, size=TONE_GROUPS)
+    station_2_floor = np.floor(abs(gram[0, 0, 2]) ** 2 / first_norm + abs(gram[0, 1, 2]) ** 2 / gram[:, 1, 1].real) + 2
+    gram[:, 2, 2] = station_2_floor + rng.integers(0, 3000, size=TONE_GROUPS)
     commands = [model.encode_command(SEARCH, [0, 1, 2, 3], 3, 4)]
     noise = edge_noise(gram, 1.0, commands[0], 11, 1, -1, range(-60, -20))
     return gram, registers(1.0, noise), commands
@@ -472,8 +474,8 @@ den_saturated, round_edges, short_energy and cancel_search use a table that rise
 the sum of every member's table indices and a change of any one index shows. seq_corners rises by 256 a bin, so that
 its scores reach the limit of 65,535.
 
-In round_edges, short_energy and cancel_search the noise register is the smallest value that puts one member's
-denominator just above a bin edge, so that a row energy one unit lower in its last place moves that member's index.
+In round_edges, short_energy and cancel_search the generator sets the noise register so that one member's
+denominator lies just above a bin edge, and a row energy one unit lower in its last place moves that member's index.
 A rounding error anywhere on the path to that energy then changes the score.
 
 .. list-table::
