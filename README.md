@@ -30,7 +30,7 @@ placed, so trial-3's layout carries the RTL of commit c20e745 and trial-4's the 
 |---|---|---|---|
 | bench on RTL (ten runs over the model's cases) | pass | pass, 46 s of simulation in all (aim 40 s) | signoff bench, f5b6e98 |
 | coverage of lines / branches | 90% / 90% | 99.5% / 98.9%, seven written exclusions | signoff coverage, f5b6e98 |
-| mutants caught, all / control | 85% / 70% | 77% (23 of 30) / 80% (16 of 20) | signoff mutants, f5b6e98 |
+| mutants caught, all / control | 85% / 70% | 93% (28 of 30) / 80% (16 of 20) | signoff mutants, bench of commit 7f0b1ab on the f5b6e98 RTL |
 | move on an eight-station group | 1,600 cycles at four lanes | 1,518 cycles | bench workload run, f5b6e98 |
 | design at LANES = 2 | builds and passes the bench, 3,200 cycles a move | workload, numeric and ordering pass, 2,441 cycles a move | scripts/bench_lanes.sh 2, f5b6e98 RTL |
 | BIST march over 18 macros | 30,000 cycles | 2,570 cycles, passes on each macro, fails with a stuck bit in each | bench bist run, f5b6e98 |
