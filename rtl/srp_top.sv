@@ -1,6 +1,6 @@
 // MU-MIMO SINR and rate predictor, top level.
 module srp_top #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
