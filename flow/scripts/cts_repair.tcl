@@ -17,6 +17,9 @@ estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/stage_report.tcl
 srp_stage_report 4_3_before_repair
 
+# Legalize with the padding of the flow's own stages (flow/settings/place.mk).
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 repair_timing_helper
 detailed_placement
 check_placement

@@ -11,6 +11,9 @@ source $::env(FLOW_SCRIPTS)/stage_report.tcl
 set corner [lindex $::env(CORNERS) 0]
 srp_stage_report 4_4_before_hold_$corner
 
+# Legalize with the padding of the flow's own stages (flow/settings/place.mk).
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement
