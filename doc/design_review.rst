@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it. Each row gives the failing case,
 its severity, the fix that the specification now holds, and the test or run that covers it. Rows R1 to R9 come from the
 first review of the plan; rows S1 to S5 from a second reading of the plan and the requirements, and S6 from a
-failing bench run.
+failing bench run. Rows T1 to T4 come from a review of the build at two lanes (``LANES = 2`` in srp_top).
 Where the covering test does not exist yet, the row says so.
 
 .. list-table::
@@ -125,3 +125,45 @@ Where the covering test does not exist yet, the row says so.
      - The SINR stage registers the denominator's sign, and a negative denominator gives index 0 as the
        specification's SINR section says. A zero denominator still gives 255.
      - Bench run ``den_saturated`` (model case with N = 2^30), which failed before the fix.
+   * - T1
+     - At two lanes the core shrinks to about 288 x 180 um (52% of about 140,000 cells and the 18 macros at 1.6:1),
+       but the IR-drop sources in the sign-off configuration are still those of trial-4's 349 x 218 um core. 28 of
+       the 80 VDD points (x = 296.16, 317.76 and 339.36 um, and y = 214.66 um) and 25 of the 64 VSS points
+       (x = 293.76, 315.36 and 336.96 um, and y = 189.66 um) lie outside the two-lane core.
+     - high
+     - Generate the sources again with scripts/power_sources.py from the two-lane floorplan database. About 52 VDD
+       and 39 VSS crossings remain, and the Power section must give those counts.
+     - ``signoff run`` IR drop on the first routed two-lane design. Not run yet, so the row stays open.
+   * - T2
+     - The Gram memory map says that lane l reads banks 2l and 2l + 1. At two lanes, tone group 20 is written to
+       bank 5 (t / 4), and lane 1 reads it from its own ``gen_gram[1]``, which is bank 5. By the text, lane 1 reads
+       banks 2 and 3, which hold tone groups 8 to 15 of lane 0.
+     - medium
+     - Lane l reads banks l * 8 / LANES to (l + 1) * 8 / LANES - 1. The RTL is right, so only the specification
+       changes. The lane's order of its tone groups (local step k takes bank k mod (8 / LANES), block k / (8 / LANES))
+       should be stated next to it.
+     - Bench runs ``numeric`` and ``ordering`` at two lanes (scripts/bench_lanes.sh 2) compare every result with
+       the model through this map, and both pass.
+   * - T3
+     - The Size section and the pending list keep the four-lane misses (239,501 cells against 150,000, and 23,586
+       scan flops with a longest chain of 1,475). At two lanes the estimate is about 139,000 cells (trial-4's count
+       less two lanes of about 50,300) and at most about 15,600 scan flops (trial-4's count less two lanes of 3,998,
+       trial-1's figure), which is at most 975 a chain when the chains are as even as in trial-4. Both targets are
+       then met, the scan target by only a few percent.
+     - low
+     - Record the two-lane synthesis and scan stitching in runs/, and take the size and scan rows out of the pending
+       list once they are measured there. The Size section must give the two-lane figures.
+     - Synthesis report and scripts/scan_chains.py of the first recorded two-lane run. Not recorded yet.
+   * - T4
+     - The README's targets table and open items give trial-4 figures for four lanes as the block's results. These
+       include the move time of 1,518 cycles, the core of 349 x 218 um, the clock insertion and skew, the scan
+       chains and the skew from lane 2. Its coverage and mutant figures came from a bench that then built four lanes.
+       The committed bench now builds two lanes, where the move takes 2,441 cycles (1,220.5 scaled to four lanes,
+       against 1,600).
+     - medium
+     - Give the two-lane figures from a recorded two-lane run, with four-lane figures kept only as history. Run
+       coverage and mutants again at two lanes. The RTL change after the freeze (commit ef83c4a) also needs its run
+       record.
+     - ``signoff run --only lock,design,bench,coverage,mutants`` at two lanes. Not run in this review. At two lanes
+       the ten bench runs of the sign-off list pass on the bench that scripts/bench_lanes.sh 2 builds (commit
+       53c1dee), with 2,570 BIST cycles.
