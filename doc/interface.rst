@@ -239,7 +239,7 @@ R beat. One access of each kind is outstanding at a time. OKAY is 0, SLVERR is 2
      - ID
      - RO
      - 0x5352501 and LANES
-     - block identifier: [31:8] 0x535250, [7:4] version 1, [3:0] LANES (0x53525014 with four lanes)
+     - block identifier: [31:8] 0x535250, [7:4] version 1, [3:0] LANES (0x53525012 as built)
    * - 0x0008
      - PERF
      - RO

@@ -15,7 +15,7 @@ Block overview
 
 .. code-block:: text
 
-   gram_* ──> srp_ingress ──> Gram banks (8 x 256x64, two per lane)
+   gram_* ──> srp_ingress ──> Gram banks (8 x 256x64, four per lane)
                                   │
    sch_cmd ──> srp_seq ──moves──> srp_lane x LANES ──> inverse macros (8 x 128x64 two-port)
       ▲          │  ▲                 │  ▲
@@ -27,7 +27,8 @@ Block overview
    s_axi_* ──> srp_regs (clk_axi) ────┘ configuration, rate table, results, BIST status
    bist_* ──> srp_bist ──> one collar a macro
 
-``LANES`` is 4 in the build and 2 is also built and tested.
+``LANES`` is 2 in the build, which keeps the block under its size limit (see Size). Four lanes are also built and
+tested with scripts/bench_lanes.sh 4.
 Lane ``l`` owns ``TG_PER_LANE = 32 / LANES`` tone groups, from ``l * TG_PER_LANE``.
 
 Stations, slots and the group
@@ -130,9 +131,10 @@ A tone group's Gram set is 64 words of 64 bits, written by the sounding engine t
   so p = i * 15 - i * (i - 1) / 2 + (j - i - 1).
 - Words 60 to 63 hold the norms: word 60 + q holds G_jj of station 4q + n in bits [16n + 15 : 16n].
 - G_ij for i > j is the conjugate of G_ji.
-- Tone group t is held in Gram bank t / 4, at address (t mod 4) * 64 + w. Lane l reads banks 2l and 2l + 1
-  (four banks with two lanes), so a lane's Gram read needs a two-way bank select (with two lanes, the read data is
-  registered per pair of banks and selected in the next cycle).
+- Tone group t is held in Gram bank t / 4, at address (t mod 4) * 64 + w. Lane l reads banks l * 8 / LANES to
+  (l + 1) * 8 / LANES - 1, so a lane's Gram read needs a two-way bank select with four lanes. With two lanes the read
+  data is registered per pair of banks and selected in the next cycle, and the lane's local step k takes bank
+  k mod (8 / LANES) of its own, at block k / (8 / LANES).
 
 Inverse memory map
 ------------------
@@ -261,14 +263,17 @@ after its write and nothing is forwarded.
    * - remove (w = r B_m, update)
      - 7 + 28
 
-A swap at eight is thus about 141 products a tone group, 1,130 for eight tone groups a lane. Once a tone group is
+A swap at eight is thus about 141 products a tone group, 1,130 for eight tone groups a lane at four lanes and 2,260
+for sixteen at two. Once a tone group is
 updated, the lane reads its new inverse back for the row energies and sends one SINR record a member. The SINR engine
 in ``srp_recip`` issues four operations a member into its multiply-accumulate pipeline (1 - a B_ii, the two terms of
 T and the denominator), and x_i x_i goes to a squarer of its own. It therefore takes one member every four cycles,
 with one more cycle a tone group for N T, so 33 cycles for a tone group of eight. A move at eight brings 256 records,
 which is 1,056 cycles of the engine, overlapped with the lanes' work. Each lane updates a tone group about every
-137 cycles and the engine takes one tone group from each of four lanes in 132 cycles, so neither side has much to
-spare. The longest move of the workload (a swap at eight, four lanes) is spent as follows.
+137 cycles. With four lanes the engine takes one tone group from each lane in 132 cycles, so neither side has much
+to spare. With two lanes it needs 66 cycles of every 137, so it is idle about half the time and the lanes set the
+move time: the longest move of the workload takes 2,441 cycles (bench run ``workload`` at two lanes), against 3,200.
+At four lanes the same move is spent as follows.
 
 .. list-table::
    :header-rows: 1
@@ -290,15 +295,17 @@ spare. The longest move of the workload (a swap at eight, four lanes) is spent a
 
 A lane holds the SINR records of one tone group. While they wait for the engine, the lane cannot form the next
 tone group's row energies, and those reads then meet the lane's own update traffic on the inverse macro. This is
-where the engine waits for records, and it costs about 70 cycles of the move.
+where the engine waits for records, and it costs about 70 cycles of the move at four lanes. At two lanes
+consecutive tone groups of a lane lie in different inverse macros, and a probe of the workload run counted 184 and 234
+row-energy read cycles held off in about 61,700.
 
 The requirement is 1,600 cycles a move with four lanes and twice that with two. The sequencer measures every move from
 ``move_valid`` to the end of its score and reports the longest one on an eight-station group in PERF. The testbench
 prints it as ``FIGURE move_cycles N`` and the limits hold ``move_cycles * LANES / 4`` to 1,600.
 
 The shared reciprocal unit serves the lanes round-robin. It takes one request a cycle and answers in a fixed latency
-(RECIP_LATENCY, at most 16 cycles). Reciprocals are about 8 requests a tone group a move, so the unit is busy about
-a quarter of the time.
+(RECIP_LATENCY, at most 16 cycles). Reciprocals are about 8 requests a tone group a move. A probe of the workload run found the divider busy 16.7% of
+the cycles at four lanes and 18.8% at two.
 
 The SINR engine takes the records of one lane's tone group as a batch, with the lanes strictly in turn. Every lane
 offers one batch for each of its tone groups, so waiting for the lane in turn cannot stall the engine, and since the
@@ -380,12 +387,13 @@ Floorplan
 
 The outline is 1.6:1, wider than tall, sized at 52% utilization of cells and macros. Data flows west to east.
 
-- North row, flush with the core's top edge: lane 0 and lane 1 macros, then the results macro. South row, flush with
-  the bottom edge: lane 2 and lane 3 macros, then the rate table. The southeast corner is left free for the rate unit,
-  AXI, BIST and scan logic.
-- A lane's four macros stand as two facing pairs, Gram bank (mirrored, pins east) facing inverse macro (pins west)
-  across an 18 um channel, so that its rows are 14 um long between the 2 um halos and get taps. The two inverse macros
-  abut back to back. Macros are never rotated.
+- North row, flush with the core's top edge: the macros of lane 0, then the results macro. South row, flush with the
+  bottom edge: the macros of lane 1, then the rate table. With four lanes each row holds two lanes. The southeast
+  corner is left free for the rate unit, AXI, BIST and scan logic.
+- A lane's eight macros stand as four facing pairs, Gram bank (mirrored, pins east) facing inverse macro (pins west)
+  across an 18 um channel, so that its rows are 14 um long between the 2 um halos and get taps. The pairs form two
+  groups one halo apart, and in each group the two inverse macros abut back to back. A lane's macros span 174.8 um,
+  and the rows end at 241.8 um (north) and 237.6 um (south) of the 290.1 um core (trial-5). Macros are never rotated.
 - The band between the rows holds each lane's logic next to its macros, the ingress at the west end, the reciprocal
   unit in the middle and the sequencer at the east end by the scheduler pins.
 - The floorplan is generated by a Python script that finds macros by name query and derives every coordinate from
@@ -423,7 +431,7 @@ A macro grid joins each macro's M4 supply pins to M5. Signals route on M2 to M7.
 
 The SoC feeds the block from its own grid above it. We take that grid's east-west straps to stand 50 um apart for each
 rail, VDD and VSS alternating 25 um apart, and to join every M9 strap of their net where they cross it. The IR-drop
-check uses these crossings as its sources (80 for VDD and 64 for VSS), not the whole length of the M9 straps, which would
+check uses these crossings as its sources (45 for VDD and 46 for VSS on the two-lane core of trial-5), not the whole length of the M9 straps, which would
 hide the drop along them. The static drop must stay within 2% of the supply on each rail.
 
 Size
@@ -463,15 +471,14 @@ gives 243,000 cells with four lanes:
 
 The lanes dominate. Each lane carries two complex multiply-accumulates of 25-bit operands with exact 100-bit
 accumulation (the main one and the row-energy squarer) and their normalizers, about 51,600 cells and 4,000 flops.
-The plan's estimate assumed 16-bit fixed-point entries, which R1 and S1 of the design review rule out. With two lanes
-the design would still be about 140,000 cells, so ``LANES`` does not bring it near the planned size, and we keep four
-lanes for the move budget. We therefore correct the planned size to about 245,000 cells. This is above the size
-that the locked limits allow (1.5 times 100,000), which stays listed as a miss. The ways to bring it down are a narrower
-energy path (the row energies need far less precision than the inverse), sharing one normalizer between the
-multiply-accumulate and the energy path, and one reciprocal request every two cycles.
-
-At this size the scan chains hold about 21,200 flops, so 16 chains of at most 1,000 flops cannot hold them. That target
-is listed as a miss with the size.
+The plan's estimate assumed 16-bit fixed-point entries, which R1 and S1 of the design review rule out. Four lanes
+came to 239,501 cells (trial-4), above the size that the locked limits allow (1.5 times 100,000), with 23,586 scan
+flops that 16 chains of at most 1,000 cannot hold. The block is therefore built with two lanes, which the move budget
+allows (2,441 cycles against 3,200). Trial-5 synthesized 142,182 cells with two lanes (128,360 without buffers and
+ties, as signoff counts them) and swapped 14,940 flops for scan flops, so the 16 chains hold 933 or 934 flops each.
+The ways to bring the size down further are a narrower energy path (the row energies need far less precision than the
+inverse), sharing one normalizer between the multiply-accumulate and the energy path, and one reciprocal request
+every two cycles.
 
 Units and internal interfaces
 -----------------------------
