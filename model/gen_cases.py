@@ -316,7 +316,8 @@ def cancel_search():
     arithmetic and the lane keeps only a rounding residue near 2^-34. The search takes all three and then swaps
     station 0 for the orthogonal station 3, whose downdate adds that residue, shifted right by nine places in the
     aligner, to a value near 2^-13. The norms of stations 1 and 2 vary by tone group, and the noise puts one
-    member's denominator in tone group 11 just above a bin edge."""
+    member's denominator in tone group 11 just above a bin edge. Tone group 27 repeats tone group 11, so that the edge
+    also lies in another lane, whether the block has two lanes or four."""
     rng = np.random.default_rng(0)
     gram = np.zeros((TONE_GROUPS, STATIONS, STATIONS), dtype=complex)
     first_norm = 511
@@ -328,6 +329,7 @@ def cancel_search():
     gram[:, 1, 1] = int(abs(gram[0, 0, 1]) ** 2 / first_norm) + 2 + rng.integers(0, 3000, size=TONE_GROUPS)
     station_2_floor = np.floor(abs(gram[0, 0, 2]) ** 2 / first_norm + abs(gram[0, 1, 2]) ** 2 / gram[:, 1, 1].real) + 2
     gram[:, 2, 2] = station_2_floor + rng.integers(0, 3000, size=TONE_GROUPS)
+    gram[27] = gram[11]
     commands = [model.encode_command(SEARCH, [0, 1, 2, 3], 3, 4)]
     noise = edge_noise(gram, 1.0, commands[0], 11, 1, -1, range(-60, -20))
     return gram, registers(1.0, noise), commands
@@ -505,7 +507,7 @@ DESCRIPTIONS = {
     "short_energy": "a pair whose row energy of about 2^-24 fills 25 bits of the accumulator, with N putting its "
                     "denominator at a bin edge, a = 1",
     "cancel_search": "stations 0 to 2 whose B_12 cancels to a rounding residue near 2^-34, which a swap's downdate "
-                     "adds to a value near 2^-13, with N putting one denominator at a bin edge, a = 1",
+                     "adds to a value near 2^-13, with N putting one denominator at a bin edge in tone groups 11 and 27, a = 1",
 }
 
 
