@@ -323,9 +323,11 @@ module srp_tb;
     cycles(10);
     reset_point();
     rst_n = 1'b1;
+    u_sched.in_power_up = 1'b0;
     cycles(6);
     reset_point();
     axi_rst_n = 1'b1;
+    u_axi.in_power_up = 1'b0;
     cycles(12);
     monitor_enable = 1'b1;
   endtask

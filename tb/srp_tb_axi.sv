@@ -28,6 +28,7 @@ module srp_tb_axi (
   // SETTINGS
   int          max_delay = 0;          // clk_axi cycles before a valid rises
   int          bready_percent = 100;
+  bit          in_power_up = 1'b1;    // the master's own power-on reset, until axi_rst_n first rises
   int          rready_percent = 100;
   int          rready_stall = 0;       // clk_axi cycles that rready stays low once rvalid is seen
   longint      timeout_cycles = 400_000;
@@ -116,9 +117,9 @@ module srp_tb_axi (
         error("write response changed or fell before bready");
       if (r_waiting && !axi_resetting && (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} != r_held))
         error("read response changed or fell before rready");
-      b_waiting = s_axi_bvalid && !s_axi_bready;
+      b_waiting = s_axi_bvalid && !s_axi_bready && !in_power_up;
       b_held_resp = s_axi_bresp;
-      r_waiting = s_axi_rvalid && !s_axi_rready;
+      r_waiting = s_axi_rvalid && !s_axi_rready && !in_power_up;
       r_held = {s_axi_rresp, s_axi_rdata};
 
       // handshakes at the coming edge
@@ -208,7 +209,7 @@ module srp_tb_axi (
       end else begin
         s_axi_wvalid = 1'b0;
       end
-      s_axi_bready = roll(100) < bready_percent;
+      s_axi_bready = (roll(100) < bready_percent) && !in_power_up;
 
       // read address
       if (rd_busy && !rd_ar_done) begin
@@ -225,7 +226,7 @@ module srp_tb_axi (
         rd_stall--;
         s_axi_rready = 1'b0;
       end else begin
-        s_axi_rready = roll(100) < rready_percent;
+        s_axi_rready = (roll(100) < rready_percent) && !in_power_up;
       end
     end
   end

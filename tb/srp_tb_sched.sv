@@ -24,6 +24,7 @@ module srp_tb_sched (
   // RESULT SIDE
   int          ready_percent = 100;
   bit          hold_ready = 1'b0;
+  bit          in_power_up = 1'b1;   // the scheduler's own power-on reset, until rst_n first rises
   logic [63:0] results [$];
   longint      result_edges [$];
   longint      result_count = 0;
@@ -53,7 +54,8 @@ module srp_tb_sched (
       presenting = 1'b1;
     end
     sch_cmd_valid = presenting;
-    sch_res_ready = !hold_ready && roll(100) < ready_percent;
+    // The draw is made in power-up too, so that the ready pattern after it does not depend on its length.
+    sch_res_ready = (!hold_ready && roll(100) < ready_percent) && !in_power_up;
   end
 
   // TRANSFERS
