@@ -431,7 +431,7 @@ A macro grid joins each macro's M4 supply pins to M5. Signals route on M2 to M7.
 
 The SoC feeds the block from its own grid above it. We take that grid's east-west straps to stand 50 um apart for each
 rail, VDD and VSS alternating 25 um apart, and to join every M9 strap of their net where they cross it. The IR-drop
-check uses these crossings as its sources (45 for VDD and 46 for VSS on the two-lane core of trial-5), not the whole length of the M9 straps, which would
+check uses these crossings as its sources (52 for VDD and 39 for VSS on the two-lane core of trial-5), not the whole length of the M9 straps, which would
 hide the drop along them. The static drop must stay within 2% of the supply on each rail.
 
 Size
