@@ -3,8 +3,8 @@ SHELL = /bin/bash
 
 NUM_CORES ?= 8
 ROUTE_CORES ?= 12
-# Detailed routing holds 45 to 49 GB at this size, however many threads it runs, so the machine needs swap
-# beside its 47 GB of memory.
+# Detailed routing held up to 44.5 GB at two lanes (trial-5), however many threads it runs, so the 47 GB machine
+# needs swap beside its memory.
 DRT_CORES ?= 12
 FLOW_VARIANT ?= base
 FLOW_HOME ?= /opt/orfs/flow

@@ -70,3 +70,12 @@ fast corner; overflow is global routing's; area is the standard-cell area in um2
      - 0 at global routing
      - 54,890 after the first pass
      - utilization 52.2% after global routing (cells and macros over the core)
+   * - trial-5
+     - commit ef83c4a (two lanes), one site of detailed-placement padding
+     - GDS and whole sign-off run (SIGNOFF FAIL: gatesim, rtl, structure, ir, slack, clocks, electrical, record)
+     - -0.020 at sign-off (SS, func and bist); -0.012 in the flow after global routing
+     - -0.53 at sign-off (89 endpoints)
+     - -0.0014 at FF in func, -0.0063 at FF in shift; 1,765 hold buffers in all (10 ps margin)
+     - 0 at global routing
+     - 0 after detailed routing; signoff drc and routing pass
+     - 18,359 (138,115 cells), utilization 52.2%
