@@ -133,7 +133,8 @@ Where the covering test does not exist yet, the row says so.
      - high
      - Generate the sources again with scripts/power_sources.py from the two-lane floorplan database. About 52 VDD
        and 39 VSS crossings remain, and the Power section must give those counts.
-     - ``signoff run`` IR drop on the first routed two-lane design. Not run yet, so the row stays open.
+     - The sources were generated again from trial-5's floorplan (52 VDD and 39 VSS points). signoff ir on
+       trial-5 then read 13.8% on VSS and 5.6% on VDD, a miss of the grid itself that stays listed.
    * - T2
      - The Gram memory map says that lane l reads banks 2l and 2l + 1. At two lanes, tone group 20 is written to
        bank 5 (t / 4), and lane 1 reads it from its own ``gen_gram[1]``, which is bank 5. By the text, lane 1 reads
@@ -153,7 +154,8 @@ Where the covering test does not exist yet, the row says so.
      - low
      - Record the two-lane synthesis and scan stitching in runs/, and take the size and scan rows out of the pending
        list once they are measured there. The Size section must give the two-lane figures.
-     - Synthesis report and scripts/scan_chains.py of the first recorded two-lane run. Not recorded yet.
+     - Trial-5: 128,365 cells in signoff size (142,182 in the synthesis report) and 14,940 scan flops in 16
+       chains of at most 934 (scripts/scan_chains.py). Both rows are out of the pending list.
    * - T4
      - The README's targets table and open items give trial-4 figures for four lanes as the block's results. These
        include the move time of 1,518 cycles, the core of 349 x 218 um, the clock insertion and skew, the scan
@@ -164,6 +166,5 @@ Where the covering test does not exist yet, the row says so.
      - Give the two-lane figures from a recorded two-lane run, with four-lane figures kept only as history. Run
        coverage and mutants again at two lanes. The RTL change after the freeze (commit ef83c4a) also needs its run
        record.
-     - ``signoff run --only lock,design,bench,coverage,mutants`` at two lanes. Not run in this review. At two lanes
-       the ten bench runs of the sign-off list pass on the bench that scripts/bench_lanes.sh 2 builds (commit
-       53c1dee), with 2,570 BIST cycles.
+     - Trial-5's whole sign-off run at two lanes: bench passes, coverage 99.6% of lines and 99.1% of branches,
+       mutants 28 of 30 and 14 of 20 in control logic. The README and runs/trial-5 give the two-lane figures.
