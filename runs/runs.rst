@@ -2,7 +2,8 @@ Runs
 ====
 
 One row a run that decided something. Slack is setup at the slow corner in the flow's own view (ns), hold at the
-fast corner; overflow is global routing's; area is the standard-cell area in um2.
+fast corner; overflow is global routing's; area is the standard-cell area in um2. runs/signoff.csv is written by
+``signoff run --record`` and holds the recorded run's main figures.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +73,8 @@ fast corner; overflow is global routing's; area is the standard-cell area in um2
      - utilization 52.2% after global routing (cells and macros over the core)
    * - trial-5
      - commit ef83c4a (two lanes), one site of detailed-placement padding
-     - GDS and whole sign-off run (SIGNOFF FAIL: gatesim, rtl, structure, ir, slack, clocks, electrical, record)
+     - GDS and whole sign-off run: SIGNOFF FAIL at first (gatesim, rtl, structure, ir, slack, clocks, electrical,
+       record), then SIGNOFF OPEN (rtl, ir, slack, clocks, electrical) after the bench and [[allow]] fixes
      - -0.020 at sign-off (SS, func and bist); -0.012 in the flow after global routing
      - -0.53 at sign-off (89 endpoints)
      - -0.0014 at FF in func, -0.0063 at FF in shift; 1,765 hold buffers in all (10 ps margin)

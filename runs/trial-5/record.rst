@@ -166,6 +166,28 @@ What failed, and what followed:
   come from unpaired start states; this has not been traced.
 - record: no recorded row yet; the next whole run writes runs/signoff.csv.
 
+Second whole run
+----------------
+
+``signoff run signoff/srp.toml -j 10 --record`` on the same database with the commits up to 6822474 (the bench's
+power-up fix, the [[allow]] entries and the pending rows) took 43 minutes:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 97 s
+   PASS  gatesim      20 of 20 items passed, 1027 s
+   OPEN  electrical   9 of 19 items passed, 1363 s
+   OPEN  slack        48 of 54 items passed, 1371 s
+   OPEN  rtl          3 of 6 items passed, 1542 s
+   OPEN  clocks       18 of 21 items passed, 1910 s
+   OPEN  ir           0 of 2 items passed, 1952 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN srp (not signed off): 23 passed; open: rtl, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The open items carry the same figures as in the first run. The bench passes on the synthesized and the final netlist
+from three random starts and from all ones in every run. runs/signoff.csv is the command's own record of this run
+(written by --record), against which later whole runs are compared.
+
 Not run or not judged
 ---------------------
 

@@ -10,8 +10,8 @@ over its 18 SRAMs and scan.
 
 The specification is in doc/plan.rst, the ports and registers in doc/interface.rst, and the review of the plan in
 doc/design_review.rst. The block is **not signed off**. Run trial-5 built it with two lanes from RTL to a routed,
-DRC- and LVS-clean GDS, and its whole sign-off run failed on gate-level simulation, the RTL match of the final
-netlist, port structure, IR drop, slack, clock slew and slew (see Open items). The picture shows trial-5's routed
+DRC- and LVS-clean GDS. Its last whole sign-off run ends SIGNOFF OPEN, with 23 checks passed and five open and
+listed: IR drop, slack, slew, clock slew and the RTL match of the final netlist (see Open items). The picture shows trial-5's routed
 design, one colour a unit: lane 0 (green), lane 1 (yellow), the reciprocal unit (red), the rate unit, the sequencer
 and BIST.
 
@@ -47,7 +47,7 @@ test, written in its commit and in the run record. Since the freeze:
 | IR drop | 2% a rail | 13.8% VSS, 5.6% VDD | trial-5, signoff ir |
 | DRC, LVS | clean | both pass | trial-5, signoff drc and lvs |
 | equivalence, final against synthesis | proved | passes | trial-5, signoff equiv |
-| gate-level bench | pass | failed in the first cycles from random starts (bench fixed in a7b3e61) | trial-5, signoff gatesim |
+| gate-level bench | pass | passes on the synthesized and final netlists, 20 of 20 | trial-5 second whole run, 6822474 |
 
 ## Open items
 
@@ -65,7 +65,6 @@ Every miss of a check stands in signoff/pending with its figure. Beyond those:
   clock (313.9 to 351.8 ps at SS) arrives inside the registers' spread, not ahead of it (design review R8).
 - Mutant 102 (a lane ignoring a reciprocal request two stages into its pipeline) changes only when results arrive,
   by 4 to 12 cycles, and no run checks timing cycle by cycle; control mutants are at the bar (14 of 20).
-- The block has no runs/signoff.csv row yet, so the record check fails until a recorded whole run is committed.
 - CI's flow part alone, synthesis to global placement, took 33 minutes in trial-5, over the 20-minute aim of the
   whole CI run.
 - The reciprocal unit was placed in two pieces, west and east of lane 1's logic (picture); not traced.
