@@ -356,6 +356,9 @@ Resets
   with the shadows that it copied.
 - At power-up, ``rst_n`` must be released at least four ``clk`` cycles before ``axi_rst_n``, so that ``clk_axi`` has a
   defined phase while the AXI domain leaves reset.
+- Every register starts in an unknown state at power-up, and the resets are synchronous, so the ports carry that
+  state until the second edge of the domain's clock with its reset low. The scheduler and the AXI master are in
+  their own power-on reset then and must ignore the ports, as the testbench's models do.
 
 Memory BIST
 -----------
