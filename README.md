@@ -11,9 +11,9 @@ over its 18 SRAMs and scan.
 The specification is in doc/plan.rst, the ports and registers in doc/interface.rst, and the review of the plan in
 doc/design_review.rst. The block is **not signed off**. Run trial-5 built it with two lanes from RTL to a routed,
 DRC- and LVS-clean GDS. Its last whole sign-off run ends SIGNOFF OPEN, with 23 checks passed and five open and
-listed: IR drop, slack, slew, clock slew and the RTL match of the final netlist (see Open items). The picture shows trial-5's routed
-design, one colour a unit: lane 0 (green), lane 1 (yellow), the reciprocal unit (red), the rate unit, the sequencer
-and BIST.
+listed: IR drop, slack, slew, clock slew and the RTL match of the final netlist (see Open items). The picture shows
+trial-5's routed design, one colour a unit: lane 0 (green), lane 1 (yellow), the reciprocal unit (red), the rate
+unit, the sequencer and BIST.
 
 ## RTL freeze
 
@@ -28,9 +28,9 @@ test, written in its commit and in the run record. Since the freeze:
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| bench on RTL (ten runs over the model's cases) | pass | pass, 21 s of simulation in all (aim 40 s) | trial-5 whole run, 48ef250 |
-| coverage of lines / branches | 90% / 90% | 99.6% / 99.1%, seven written exclusions | trial-5 whole run, 48ef250 |
-| mutants caught, all / control | 85% / 70% | 93% (28 of 30) / 70% (14 of 20) | trial-5 whole run, 48ef250 |
+| bench on RTL (ten runs over the model's cases) | pass | pass, 24 s of RTL simulation in all (aim 40 s) | trial-5 second whole run, 6822474 |
+| coverage of lines / branches | 90% / 90% | 99.6% / 99.1%, seven written exclusions | trial-5 second whole run, 6822474 |
+| mutants caught, all / control | 85% / 70% | 93% (28 of 30) / 70% (14 of 20) | trial-5 second whole run, 6822474 |
 | move on an eight-station group | 1,600 cycles at four lanes, 3,200 at two | 2,441 cycles at two lanes (1,220.5 scaled) | trial-5 whole run (goals) |
 | design at LANES = 4 | builds and passes the bench | workload and bist pass, 1,518 cycles a move | scripts/bench_lanes.sh 4, 53c1dee |
 | BIST march over 18 macros | 30,000 cycles | 2,570 cycles, passes on each macro, fails with a stuck bit in each | trial-5 whole run (bench bist) |
