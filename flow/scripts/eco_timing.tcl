@@ -1,0 +1,209 @@
+# TIMING ECO ON THE ROUTED DATABASE
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/clock_wires.tcl
+set block [ord::get_db_block]
+
+# SIGN-OFF PARASITICS
+# Sign-off's SS and FF are the flow's slow and fast corners.
+read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
+read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
+
+# CONSTRAINTS
+# The port budgets count from the mean clock arrival, so the constraints follow the parasitics.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# With both corners in one session, clk_axi gets the slow corner's latency up to the divider at the fast corner too,
+# so hold between clk and clk_axi is wrong here. It is left out, as in the clock tree stage (cts_repair.tcl), and
+# sign-off times it one corner at a time.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_axi]
+set_false_path -hold -from [get_clocks clk_axi] -to [get_clocks clk]
+
+source $::env(FLOW_SCRIPTS)/stage_report.tcl
+srp_stage_report 6_1_eco_before
+report_check_types -max_slew -violators > $::env(REPORTS_DIR)/6_1_eco_before_slew.rpt
+
+# PLACEMENT AND CONNECTIONS BEFORE THE EDITS
+# Every cell keeps its site unless it is new or resized, and only nets whose pins changed lose their wires.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+remove_fillers
+set original_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  dict set original_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set original_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set original_nets [$net getName] [net_pins $net]
+}
+
+source $::env(FLOW_SCRIPTS)/global_route.tcl
+global_route -start_incremental
+
+# PORT BUFFERS
+# buffer_ports skips inputs under case analysis, so these get their buffer by name.
+foreach index {0 7 9} {
+  set net [[$block findBTerm scan_in\[$index\]] getNet]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
+    -buffer_name scan_in_${index}_buffer -net_name scan_in_${index}_buffered
+}
+
+# SHIFT-MODE HOLD
+# The counts come from the session with the shift constraints (eco_shift_hold.tcl). The buffers go in before setup
+# repair, so that it sees them in the functional paths.
+set shift_buffers 0
+set file [open $::env(RESULTS_DIR)/6_0_eco_shift_hold.txt]
+foreach line [split [read $file] \n] {
+  if {$line eq ""} continue
+  lassign $line name count
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
+      -buffer_name shift_hold_$shift_buffers -net_name shift_hold_net_$shift_buffers
+    incr shift_buffers
+  }
+}
+close $file
+puts "eco_timing: $shift_buffers delay buffers for shift-mode hold"
+
+# CLOCK LEAVES
+# Sign-off limits the registers' clock-pin slew at TT, where it reads about 0.9 of the slow corner's. The leaf
+# buffers whose registers see more than 60 ps at the slow corner are upsized. The macros have their own buffers.
+set clock_leaf_cell BUFx16f_ASAP7_75t_SL
+set leaf_drivers {}
+foreach pin [all_registers -clock_pins] {
+  set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+  if {$master eq "NULL" || [$master isBlock]} continue
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= 60} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set inst [get_cells -of_objects $driver]
+  if {[get_full_name $inst] ni $leaf_drivers} {
+    lappend leaf_drivers [get_full_name $inst]
+    puts "eco_timing: [get_full_name $pin] [format %.1f $slew] ps, driver [get_full_name $inst] [get_property $inst ref_name]"
+  }
+}
+foreach name $leaf_drivers {
+  replace_cell [get_cells $name] $clock_leaf_cell
+}
+
+# ELECTRICAL AND TIMING REPAIR
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+srp_stage_report 6_1_eco_repaired
+
+# LEGALIZATION
+# The unchanged cells are LOCKED while the detailed placer runs and PLACED again after it.
+set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_placement_padding -global -left $pad -right $pad
+set locked {}
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $original_cells $name]
+      && [dict get $original_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } elseif {[$inst getPlacementStatus] ni {FIRM FIXED COVER}} {
+    lappend changed_cells $name
+  }
+}
+puts "eco_timing: [llength $locked] cells locked, [llength $changed_cells] new or resized"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES OF CHANGED NETS
+set changed_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $original_nets $name] || [dict get $original_nets $name] ne [net_pins $net]} {
+    dict set changed_nets $name $net
+  }
+}
+foreach name $changed_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco_timing: [dict size $changed_nets] nets rerouted"
+global_route -end_incremental
+
+# DETAILED ROUTING
+# The router holds up to 40 GB on this block, so it starts only once 30 GB are free.
+proc available_gb {} {
+  set file [open /proc/meminfo]
+  regexp {MemAvailable:\s+(\d+)} [read $file] -> kb
+  close $file
+  return [expr {$kb / 1048576.0}]
+}
+while {[available_gb] < 30} {
+  puts "eco_timing: [format %.1f [available_gb]] GB free, waiting for 30"
+  after 60000
+}
+
+source $::env(FLOW_SCRIPTS)/net_names.tcl
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(OR_SEED) -verbose 1 -drc_report_iter_step 5]
+
+# A pin of an untouched net can lose its access point (DRT-1231). Those nets' wires are destroyed too and the
+# router runs again.
+set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} break
+  if {![string match *DRT-1231* $message] || $attempt == 3} {
+    error $message
+  }
+  set file [open $log_file]
+  set text [read $file]
+  close $file
+  set destroyed 0
+  foreach {-> pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco_timing: DRT-1231, $destroyed more nets rerouted"
+  if {$destroyed == 0} {
+    error $message
+  }
+}
+
+check_antennas -report_file $::env(REPORTS_DIR)/6_1_eco_antennas.log
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
