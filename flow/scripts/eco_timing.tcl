@@ -168,8 +168,8 @@ while {[available_gb] < 30} {
 }
 
 source $::env(FLOW_SCRIPTS)/net_names.tcl
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(OR_SEED) -verbose 1 -drc_report_iter_step 5]
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1 \
+  -drc_report_iter_step 5]
 
 # A pin of an untouched net can lose its access point (DRT-1231). Those nets' wires are destroyed too and the
 # router runs again.
