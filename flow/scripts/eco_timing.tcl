@@ -6,6 +6,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_SCRIPTS)/clock_wires.tcl
 set block [ord::get_db_block]
 
+# The flow's excluded cells hold here too. Without them, repair_design buffered long wires with HB1xp67 delay cells.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # SIGN-OFF PARASITICS
 # Sign-off's SS and FF are the flow's slow and fast corners.
 read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
