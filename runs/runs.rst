@@ -81,3 +81,12 @@ fast corner; overflow is global routing's; area is the standard-cell area in um2
      - 0 at global routing
      - 0 after detailed routing; signoff drc and routing pass
      - 18,359 (138,115 cells), utilization 52.2%
+   * - trial-5, ECO round 1
+     - as trial-5, ``make eco`` (commit bceefea) on its routed database
+     - GDS of the variant eco; signoff slack and electrical only
+     - -0.0445 at sign-off (SS; delay cells from repair_design)
+     - -0.75
+     - +0.0004 at FF in func and in shift
+     - not run
+     - 0 after the ECO's detailed routing (signoff routing not run)
+     - 215 cells moved, 2,661 nets routed again

@@ -1,0 +1,46 @@
+Trial 5, ECO round 1: timing repair on the routed database
+==========================================================
+
+``make eco`` (mk/eco.mk, flow/scripts/eco_shift_hold.tcl and eco_timing.tcl, commit 71b9d60 with bceefea) copied
+trial-5's routed base database into the variant ``eco`` and repaired it with sign-off's extracted parasitics
+(SS.spef and FF.spef of the first whole run), then routed the touched nets again and wrote the variant's GDS.
+
+- Shift-mode hold was measured in a session of its own with constraints/shift.sdc at the fast corner (-6.05 ps
+  against sign-off's -6.29 ps) and 51 delay buffers went in front of 49 endpoints, mostly in u_regs. The session
+  leaves test_mode free, because with it held at 1 OpenSTA passes no edge through the divider's gate and the AXI
+  registers go untimed there; it adds no exception.
+- The main session buffered scan_in[0], [7] and [9], upsized the one clock leaf buffer over 60 ps at SS
+  (clkbuf_leaf_264, BUFx8 to BUFx16f), ran repair_design (63 buffers), setup repair with a 15 ps margin (95 cells
+  resized, 86 of them Vt swaps) and hold repair with a 5 ps margin, and legalized with the unchanged 138,017 cells
+  locked (215 cells moved, 15 um at most). Wires of 2,661 nets were destroyed and routed again.
+- Detailed routing took 33 minutes (5,199, 190, 65, 1, 0 violations) and peaked near 45 GB.
+
+``signoff run signoff/srp.toml -D variant=eco --only slack,electrical,clocks,routing`` finished slack and
+electrical and was stopped before clocks and routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - trial-5
+     - ECO round 1
+   * - setup at SS (func, bist)
+     - -20.0 ps, 89 endpoints
+     - -44.5 ps, 52 endpoints
+   * - hold at FF (func, bist)
+     - -1.4 ps
+     - +0.4 ps
+   * - hold in shift at FF
+     - -6.3 ps
+     - +0.4 ps
+   * - max slew at SS / FF / TT
+     - 89 / 83 / 53 pins
+     - 6 / 0 / 0 pins (worst 399.8 ps)
+
+Setup got worse because repair_design was free to use the HB1xp67 delay cells that the flow excludes: the worst path
+(inverse_data[204] to u_mac.imag_addend_q[80]) runs through two of them, which also hold the six remaining slew
+misses. Commit 476c9f2 gives the script the flow's dont-use list; that round has not run. The ECO session's own
+timing read +15.2 ps of setup before routing, and hold within 1 ps of margin, so the next round needs more hold
+margin than 5 ps.
+
+The variant eco is not what ``make signoff`` judges; signoff/srp.toml still names the base variant.
