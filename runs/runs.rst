@@ -90,3 +90,12 @@ fast corner; overflow is global routing's; area is the standard-cell area in um2
      - not run
      - 0 after the ECO's detailed routing (signoff routing not run)
      - 215 cells moved, 2,661 nets routed again
+   * - trial-5, ECO round 2
+     - as trial-5, ``make eco`` with the dont-use list (commit 476c9f2), 12 threads
+     - GDS of the variant eco; signoff slack, electrical and clocks only
+     - -0.0020 at sign-off (SS, 2 endpoints)
+     - -0.0026
+     - met in every mode and corner
+     - not run
+     - 0 after the ECO's detailed routing (signoff routing not run)
+     - 7,041 cells new or resized, 2,561 nets routed again

@@ -44,3 +44,37 @@ timing read +15.2 ps of setup before routing, and hold within 1 ps of margin, so
 margin than 5 ps.
 
 The variant eco is not what ``make signoff`` judges; signoff/srp.toml still names the base variant.
+
+ECO round 2
+-----------
+
+``make eco ECO_THREADS=12`` with the dont-use list (commit 476c9f2) ran the same steps on trial-5's routed database,
+with the parasitics of the second whole run. It inserted 51 delay buffers for shift-mode hold, upsized the same clock
+leaf buffer, fixed 64 slew misses with 65 buffers, resized 74 cells for setup (56 of them Vt swaps) and added 6 hold
+buffers. 7,041 cells were new or resized, 2,561 nets were routed again, and detailed routing went from 4,714
+violations to 0 in 27 minutes.
+
+``signoff run signoff/srp.toml -D variant=eco --only slack,electrical,clocks -j 12``:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 588 s
+           fail pending/*: nothing fails under the pending row srp:electrical: remove the row
+   OPEN  slack        52 of 54 items passed, 590 s
+           fail setup/func/SS: -0.001976 ns (at least 0), gen_lane[1].u_lane/stage_l[0][8]$_SDFF_PP0_/QN to gen_lane[1].u_lane/u_mac.imag_two_q[9]$_SDFF_PP0_/D; 2 of 31717 endpoints miss, by 0.002627 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - trial-5
+     - ECO round 2
+   * - setup at SS (func, bist)
+     - -20.0 ps, 89 endpoints
+     - -2.0 ps, 2 endpoints
+   * - hold, every mode and corner
+     - -1.4 ps at FF, -6.3 ps at FF in shift
+     - met
+   * - slew, port buffers
+     - 89 pins over at SS, three scan inputs unbuffered
+     - met
