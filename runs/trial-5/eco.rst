@@ -78,3 +78,9 @@ violations to 0 in 27 minutes.
    * - slew, port buffers
      - 89 pins over at SS, three scan inputs unbuffered
      - met
+   * - clock slew at TT
+     - 72.0 ps on 5 pins
+     - met (clocks: 21 of 22 items, the one failing item being the pending row that no longer applies)
+
+signoff/pending keeps the slack, electrical and clocks rows, because ``make signoff`` judges the base variant.
+Routing, DRC, LVS, equivalence and the rest have not run on the eco variant.
