@@ -62,8 +62,8 @@ Every miss of a check stands in signoff/pending with its figure. Beyond those:
 - Setup (-20 ps), hold (-1.4 ps, and -6.3 ps in shift), 89 slew misses, 5 clock pins with 72 ps of slew at TT and
   three scan inputs without a port buffer remain on the recorded database. ``make eco`` repairs them on the routed
   database as the variant eco. Its second round met hold in every mode, every slew limit, clock slew and the port
-  buffers, and left setup at -2.0 ps on two endpoints at SS (runs/trial-5/eco.rst). The eco variant has not had a whole sign-off
-  run, and ``make signoff`` still judges the base variant.
+  buffers, and left setup at -2.0 ps on two endpoints at SS (runs/trial-5/eco.rst). The eco variant has not had a
+  whole sign-off run, and ``make signoff`` still judges the base variant.
 - The clock insertion figures have no OCV derate; with 5% on the tree, clk would read about 363 ps at SS. The macros'
   clock (313.9 to 351.8 ps at SS) arrives inside the registers' spread, not ahead of it (design review R8).
 - Mutant 102 (a lane ignoring a reciprocal request two stages into its pipeline) changes only when results arrive,
