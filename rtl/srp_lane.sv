@@ -985,7 +985,6 @@ module srp_lane #(
   logic [23:0] addend_real;
   logic [23:0] addend_imag;
   logic [7:0] addend_exponent;
-  logic [3:0] op_6;
   logic [1:0] accumulate_mode;
   logic [3:0] op_7;
   logic real_only;
@@ -1000,19 +999,30 @@ module srp_lane #(
   assign addend_imag = addend_diagonal ? 24'd0 : addend_word[31:8];
   assign addend_exponent = addend_diagonal ? addend_diag[7:0] : addend_word[7:0];
 
-  assign op_6 = stage_op[6];
+  // The mode is decoded from the record one stage ahead and registered, so that the accumulator's select lines start
+  // at a flip-flop. The record shifts every cycle, so the register holds the decode of stage_op[6] and stage_first[6]
+  // in every cycle; after reset both read as OP_NONE, whose mode is MODE_ADD.
+  logic [1:0] accumulate_mode_next;
 
   // A bubble inside a sum adds a zero product, so it holds the partial sum.
   always_comb begin
-    accumulate_mode = MODE_ADD;
-    if (op_6 == OP_VMUL || op_6 == OP_VUPD || op_6 == OP_BORD || op_6 == OP_WMUL || op_6 == OP_RUPD) begin
-      accumulate_mode = MODE_ZERO;
-    end else if (op_6 == OP_UMUL) begin
-      accumulate_mode = stage_first[6] ? MODE_ZERO : MODE_ADD;
-    end else if (op_6 == OP_SMUL) begin
-      accumulate_mode = stage_first[6] ? MODE_NORM : MODE_ADD;
-    end else if (op_6 == OP_SA) begin
-      accumulate_mode = stage_first[6] ? MODE_NORM : MODE_CLAMP;
+    accumulate_mode_next = MODE_ADD;
+    if (op_5 == OP_VMUL || op_5 == OP_VUPD || op_5 == OP_BORD || op_5 == OP_WMUL || op_5 == OP_RUPD) begin
+      accumulate_mode_next = MODE_ZERO;
+    end else if (op_5 == OP_UMUL) begin
+      accumulate_mode_next = stage_first[5] ? MODE_ZERO : MODE_ADD;
+    end else if (op_5 == OP_SMUL) begin
+      accumulate_mode_next = stage_first[5] ? MODE_NORM : MODE_ADD;
+    end else if (op_5 == OP_SA) begin
+      accumulate_mode_next = stage_first[5] ? MODE_NORM : MODE_CLAMP;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accumulate_mode <= MODE_ADD;
+    end else begin
+      accumulate_mode <= accumulate_mode_next;
     end
   end
 
