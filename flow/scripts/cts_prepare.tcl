@@ -85,10 +85,12 @@ puts "cts_prepare: $trunk_stages trunk buffers, [llength $sinks] sinks moved to 
 # TREE
 # The tree starts at the last trunk net. The divided clock behind the ICG gets its own tree, which only the list
 # of clock nets gives it. SLVT buffers and clusters of up to 30 registers keep the tree to about six levels, which
-# the 350 ps insertion limit needs. Clock wires are estimated on M5, where the tree is routed.
+# the 350 ps insertion limit needs. Clock wires are estimated on M5, where the tree is routed. A cluster spans at
+# most 25 um: in trial-6 a 40 um cluster held two groups of registers 25 um apart, and the far group's clock pins
+# read 82 ps of slew at TT through the routed leaf net (vias and lower-metal pin access that the M5 estimate leaves out).
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -clk_nets [list [$driver_net getName] clk_axi] \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 40 -sink_clustering_buffer BUFx12f_ASAP7_75t_SL \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 25 -sink_clustering_buffer BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -root_buf BUFx16f_ASAP7_75t_SL]
 source $::env(FLOW_SCRIPTS)/clock_wires.tcl
