@@ -31,11 +31,12 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/eco
 	$(MAKE) --no-print-directory eco-timing
 	$(MAKE) --no-print-directory eco-final
 
-# The sign-off command extracts the base database, and a run of its parasitics check alone keeps them.
+# The sign-off command extracts the base database, and a run of its parasitics check alone keeps them, in a folder
+# of its own, since a run empties its folder first.
 eco-parasitics:
-	signoff run signoff/srp.toml --only parasitics -D variant=base -j 3
+	signoff run signoff/srp.toml --only parasitics -D variant=base -j 3 --out build/signoff/eco-parasitics
 	mkdir -p $(ECO_PARASITICS)
-	cp build/signoff/srp/parasitics/SS.spef build/signoff/srp/parasitics/FF.spef $(ECO_PARASITICS)/
+	cp build/signoff/eco-parasitics/parasitics/SS.spef build/signoff/eco-parasitics/parasitics/FF.spef $(ECO_PARASITICS)/
 
 eco-copy:
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)

@@ -5,6 +5,8 @@
 SIGNOFF_STAGE ?= 6_final
 SIGNOFF_THREADS ?= 4
 SIGNOFF_JOBS ?= 4
+# For example SIGNOFF_ARGS=--record, to write the whole run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 
 SIGNOFF_ODB = $(RESULTS)/$(SIGNOFF_STAGE).odb
 STAGE_NETLIST = $(wildcard $(RESULTS)/$(SIGNOFF_STAGE).v)
@@ -20,18 +22,18 @@ OWN_CHECKS = signoff-scan-chains signoff-scan-shift signoff-clock-slow signoff-c
 .PHONY: signoff signoff-scripts signoff-command $(OWN_CHECKS) signoff-bad scan-chains-bad scan-shift-bad \
 	clock-report-bad cell-mix-bad
 
-# The ECO variant is judged. Its views are written from sign-off's parasitics of it before the whole run, whose
+# The variant eco_route (the ECO's database after its routing repair) is judged. Its views are written from sign-off's parasitics of it before the whole run, whose
 # rebuilt check compares them with the committed ones.
 signoff:
 	@status=0; \
-	for stage in final eco views-parasitics views; do \
+	for stage in final eco eco-route views-parasitics views; do \
 	  if ! $(MAKE) --no-print-directory $$stage; then \
 	    echo "FAILED $$stage: the checks below judge whatever the build left"; \
 	    status=1; \
 	    break; \
 	  fi; \
 	done; \
-	$(MAKE) --no-print-directory -k signoff-command signoff-scripts FLOW_VARIANT=eco || status=1; \
+	$(MAKE) --no-print-directory -k signoff-command signoff-scripts FLOW_VARIANT=eco_route || status=1; \
 	echo "make signoff: $$(test $$status -eq 0 && echo PASS || echo FAIL)"; \
 	exit $$status
 
@@ -52,7 +54,7 @@ signoff-scripts:
 	test $$failed -eq 0
 
 signoff-command:
-	signoff run signoff/srp.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/srp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # SCAN
 signoff-scan-chains:
