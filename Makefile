@@ -159,4 +159,6 @@ check-floorplan-bad: $(RESULTS)/3_3_place_gp.odb
 clean-flow:
 	rm -rf $(RESULTS) $(OBJECTS) $(REPORTS) $(LOGS)
 
+# The ECO's repair and routing ran on 12 threads in trial-7; a run repeats exactly only at the same count.
+ECO_THREADS ?= 12
 -include mk/*.mk
