@@ -110,3 +110,15 @@ fast corner; overflow is global routing's; area is the standard-cell area in um2
      - 0 at global routing
      - 0 after detailed routing; signoff drc and routing pass
      - 18,271 (138,150 cells), utilization 52.0%
+   * - trial-7
+     - sources of commit fd11e2e: accumulate-mode decode registered a stage earlier, 25 um clock clusters; then
+       ``make eco`` and ``make eco-route`` (commit c78d3f8, runs/trial-7/record.rst)
+     - GDS of the variant eco_route and whole sign-off run: SIGNOFF FAIL (drc, M5.W.3 on the clock trunk), open
+       slack and clocks; rtl, ir, lvs, routing and rebuilt pass
+     - -0.073 at sign-off (SS, func and bist); -0.066 in the flow after global routing, -0.086 on the base
+       database with sign-off parasitics
+     - -1.79 at sign-off (74 endpoints)
+     - met in every mode and corner (+0.0053)
+     - 0 at global routing
+     - 0 after the routing repair; signoff drc fails on 2 markers, routing passes
+     - 18,085 (135,734 cells), utilization 51.7%
