@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it. Each row gives the failing case,
 its severity, the fix that the specification now holds, and the test or run that covers it. Rows R1 to R9 come from the
 first review of the plan; rows S1 to S5 from a second reading of the plan and the requirements, and S6 from a
-failing bench run. Rows T1 to T4 come from a review of the build at two lanes (``LANES = 2`` in srp_top), and rows U1 to U6 from the
+failing bench run. Rows T1 to T4 come from a review of the build at two lanes (``LANES = 2`` in srp_top), and rows U1 to U8 from the
 closure of trial-5's misses.
 Where the covering test does not exist yet, the row says so.
 
@@ -217,5 +217,21 @@ Where the covering test does not exist yet, the row says so.
        mapping of the lane, not the keep. The committed script (the state encoding held only on register outputs)
        gives 120 ps and passes rtl. The path starts at the accumulate-mode decode of ``stage_op``, whose result
        selects the 200-bit base mux through three buffer levels, so registering that decode one stage earlier is
-       the structural fix, an RTL change that this row gives the reason for.
-     - Trial-6 (global routing and sign-off slack).
+       the structural fix, an RTL change that this row gives the reason for. Trial-7 registers the decode from
+       stage 5 (commit d8e85bc): setup is met after the clock tree (+0.1 ps), misses by 65.7 ps after global
+       routing and by 86.0 ps with the sign-off's parasitics, and the ECO's repair reads +4.5 ps.
+     - Trial-6 (global routing and sign-off slack); trial-7 (runs/trial-7/record.rst) and its whole sign-off run.
+   * - U7
+     - The ECO's repair read +4.5 ps of setup slack after its changes, and the sign-off found -73.3 ps on the same
+       path, where an adder net of 31 fF was left unbuffered (trial-7).
+     - high
+     - Open. The ECO's timing of changed and neighbouring nets is not the sign-off's; the next ECO times every net
+       with the sign-off's parasitics, or is judged by a sign-off run of the slack check before routing is final.
+     - Trial-7's ECO report (6_1_eco_repaired) against its whole sign-off run.
+   * - U8
+     - The clock trunk's non-default rule doubles the M5 width, an even multiple of the minimum, which M5.W.3 forbids:
+       two markers next to the trunk buffer clock_trunk_1 (trial-7).
+     - medium
+     - Open. The rule needs an odd multiple of the M5 width (flow/scripts/cts_prepare.tcl), which takes a new clock
+       tree stage. The deck judges a sample of windows, so earlier runs may have had the markers unseen.
+     - Trial-7's drc check.

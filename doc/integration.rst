@@ -6,7 +6,8 @@ views below. Ports, registers and protocols are in the interface
 specification (doc/interface.rst), and clocks, resets, test and floorplan in the specification (doc/plan.rst). These
 notes cover what the SoC needs beyond them to place, clock, reset, power and test the block.
 
-The block is not signed off yet (see Open items). The figures here come from run trial-6 (runs/trial-6/record.rst)
+The block is not signed off yet (see Open items). The clock figures and the views come from run trial-7
+(runs/trial-7/record.rst, the variant eco_route); the other figures come from run trial-6 (runs/trial-6/record.rst)
 unless another run is named.
 
 Placement and pins
@@ -54,8 +55,8 @@ the clock to the middle of the block, where the tree starts.
 
 For clock balancing, the SoC treats the ``clk`` pin as a sink with the block's insertion delay. The Liberty models
 give it as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, without OCV and without the SoC's driver.
-With the 5% OCV derate the registers' clock arrives within these bounds (trial-6, flow/scripts/clock_report.tcl on
-the routed database):
+With the 5% OCV derate the registers' clock arrives within these bounds (trial-7, flow/scripts/clock_report.tcl on
+the routed eco_route database):
 
 .. list-table::
    :header-rows: 1
@@ -64,11 +65,11 @@ the routed database):
      - clk, earliest / latest register
      - clk_axi, earliest / latest register
    * - SS, 0.63 V, 100 C
-     - 279.7 / 338.4 ps
-     - 301.0 / 310.4 ps
+     - 276.1 / 328.8 ps
+     - 294.6 / 302.3 ps
    * - FF
-     - 197.5 / 248.5 ps
-     - 207.8 / 217.6 ps
+     - 194.7 / 244.7 ps
+     - 201.9 / 209.7 ps
 
 The insertion to the register that the port budgets count from is written by the views' build into
 build/views/objects/constraints_MODE.facts (``reference`` lines) at SS.
@@ -296,12 +297,11 @@ Checks of the views
 Open items
 ----------
 
-- The block is not signed off. Trial-6 misses setup by 173.6 ps at SS in lane 0's multiply-accumulate, hold by
-  5.6 ps at FF on a scan input and by 15.2 ps in shift, and clock slew by 22 ps at TT on 21 register clock pins.
-  The views in views/ are written from trial-6's routed base database with the sign-off's parasitics of it, and are
-  written again from the release database.
-- ``make views-check`` fails in the wrapper check on trial-6's views. With derates the wrapper misses setup by 38.0 ps
-  at ``scan_out[15]``, where the block itself misses by 25.1 ps, and hold at ``s_axi_bready`` and ``s_axi_rready``
-  reads 16 ps worse through the model than in the block, against a tolerance of 15 ps. On trial-5's views, setup at
+- The block is not signed off. Trial-6 missed setup by 173.6 ps at SS in lane 0's multiply-accumulate; trial-7
+  registers the accumulate-mode decode, and its ECO and routing repair give the database that the views come
+  from (runs/trial-7/record.rst gives its sign-off). The views are written again from the release database.
+- ``make views-check`` fails in the wrapper check on trial-7's views: setup with derates has no negative slack in func
+  and bist, but hold at ``s_axi_arvalid`` and ``s_axi_rready`` reads 15.1 and 15.4 ps less slack through the model
+  than in the block, against a tolerance of 15 ps (the model is the pessimistic side). On trial-5's views, setup at
   six scan inputs read 15 to 38 ps better through the model, which we take to be the slew of the port driver at the
   first gate that the scalar arcs leave out.
