@@ -45,6 +45,7 @@ FLOORPLAN_INPUTS = flow/settings/floorplan.mk flow/scripts/floorplan.tcl flow/sc
 PLACE_INPUTS = flow/settings/place.mk flow/scripts/pins.tcl flow/scripts/scan_stitch.py flow/scripts/place_region.tcl \
 	flow/scripts/place_region_remove.tcl flow/scripts/port_buffers.tcl
 CTS_INPUTS = flow/settings/cts.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_macros.tcl flow/scripts/post_cts.tcl \
+	flow/scripts/cts_leaves.tcl flow/scripts/cts_skew.tcl \
 	flow/scripts/cts_divider.tcl flow/scripts/cts_repair.tcl flow/scripts/hold_crossing.tcl flow/scripts/clock_wires.tcl flow/scripts/stage_report.tcl
 DETAIL_ROUTE_INPUTS = flow/settings/detail_route.mk flow/scripts/net_names.tcl
 ROUTE_INPUTS = flow/settings/route.mk flow/scripts/global_route.tcl flow/scripts/post_global_route.tcl \

@@ -54,7 +54,9 @@ set end_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
 set trunk_master [[ord::get_db] findMaster $trunk_cell]
 set sinks [$clock_net getITerms]
-create_ndr -name clock_trunk -width {M5 *2 M6 *2 M7 *2} -spacing {M5 *2 M6 *2 M7 *2}
+# The rule triples the width: the deck forbids M5 to M7 widths that are an even multiple of the minimum (M5.W.3,
+# M6.W.3, M7.W.3), which the doubled width of trial-7 broke at the trunk (two M5.W.3 markers).
+create_ndr -name clock_trunk -width {M5 *3 M6 *3 M7 *3} -spacing {M5 *2 M6 *2 M7 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 
 set driver_net $clock_net

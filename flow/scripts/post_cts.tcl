@@ -48,6 +48,8 @@ for {set stage 0} {$stage < 2} {incr stage} {
 [$gate findITerm CLK] connect $driver_net
 puts "post_cts: $gate_name on [$driver_net getName]"
 
+source $::env(FLOW_SCRIPTS)/cts_leaves.tcl
 source $::env(FLOW_SCRIPTS)/cts_macros.tcl
+source $::env(FLOW_SCRIPTS)/cts_skew.tcl
 detailed_placement
 check_placement
