@@ -75,25 +75,105 @@ close $file
 puts "eco_timing: $shift_buffers delay buffers for shift-mode hold"
 
 # CLOCK LEAVES
-# Sign-off limits the registers' clock-pin slew at TT, where it reads about 0.9 of the slow corner's. The leaf
-# buffers whose registers see more than 60 ps at the slow corner are upsized. The macros have their own buffers.
-set clock_leaf_cell BUFx16f_ASAP7_75t_SL
+# Sign-off limits the registers' clock-pin slew at TT, where it reads about 0.9 of the slow corner's. In trial-7,
+# upsizing the leaf buffers whose registers read over 60 ps at SS to BUFx16f left 9 pins over the limit at TT: the
+# slew there comes from the leaf net's wire and vias, which a stronger driver does not shorten. A leaf whose
+# registers read over 55 ps at SS is split instead: the registers are halved along the longer side of their spread,
+# and the half farther from the leaf gets a new buffer of the leaf's size, fed from the leaf's own input net, so
+# that both halves stay at the leaf's level of the tree. A tree buffer that drives registers beside other tree
+# buffers gives its registers to a new leaf. The macros have their own buffers and are left alone.
+set clock_slew_limit 55
 set leaf_drivers {}
 foreach pin [all_registers -clock_pins] {
   set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
   if {$master eq "NULL" || [$master isBlock]} continue
   set slew [get_property $pin slew_max]
-  if {![string is double -strict $slew] || $slew <= 60} continue
+  if {![string is double -strict $slew]} {
+    error "eco_timing: no slew at [get_full_name $pin]"
+  }
+  if {$slew <= $clock_slew_limit} continue
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  set inst [get_cells -of_objects $driver]
-  if {[get_full_name $inst] ni $leaf_drivers} {
-    lappend leaf_drivers [get_full_name $inst]
-    puts "eco_timing: [get_full_name $pin] [format %.1f $slew] ps, driver [get_full_name $inst] [get_property $inst ref_name]"
+  set inst [get_full_name [get_cells -of_objects $driver]]
+  if {$inst ni $leaf_drivers} {
+    lappend leaf_drivers $inst
+    puts "eco_timing: [get_full_name $pin] [format %.1f $slew] ps, driver $inst [get_property [get_cells $inst] ref_name]"
   }
 }
+set split_index 0
 foreach name $leaf_drivers {
-  replace_cell [get_cells $name] $clock_leaf_cell
+  set driver [$block findInst $name]
+  set output [[$driver findITerm Y] getNet]
+  set input [[$driver findITerm A] getNet]
+  set registers {}
+  set buffers 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [[$iterm getInst] getMaster]
+    if {[$sink isBlock]} continue
+    if {[string match BUF* [$sink getName]] || [string match INV* [$sink getName]]} {
+      # A dummy load of the tree builder (a buffer that drives nothing) is not a tree buffer.
+      set sink_output [[[$iterm getInst] findITerm Y] getNet]
+      if {$sink_output ne "NULL" && [llength [lmap t [$sink_output getITerms] {expr {[$t isInputSignal] ? 1 : [continue]}}]] > 0} {
+        incr buffers
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] == 0} continue
+  if {$buffers > 0} {
+    set moved $registers
+  } elseif {[llength $registers] >= 2} {
+    set xs {}
+    set ys {}
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$spread_x >= $spread_y ? 0 : 1}]
+    set keyed {}
+    foreach iterm $registers {
+      lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set low [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 1}]
+    set high [lmap entry [lrange $keyed $half end] {lindex $entry 1}]
+    set driver_position [lindex [$driver getLocation] $axis]
+    set low_mean [expr {[tcl::mathop::+ {*}[lmap e [lrange $keyed 0 [expr {$half - 1}]] {lindex $e 0}]] / double($half)}]
+    set high_mean [expr {[tcl::mathop::+ {*}[lmap e [lrange $keyed $half end] {lindex $e 0}]] / double([llength $high])}]
+    set moved [expr {abs($high_mean - $driver_position) >= abs($low_mean - $driver_position) ? $high : $low}]
+  } else {
+    puts "eco_timing: $name drives one register, left as it is"
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $moved {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $moved]
+  set buffer [odb::dbInst_create $block [$driver getMaster] clock_split_$split_index]
+  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_split_net_$split_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "eco_timing: $count of [llength $registers] registers of $name ([[$driver getMaster] getName]) to clock_split_$split_index"
+  incr split_index
 }
+global_connect
+puts "eco_timing: [llength $leaf_drivers] clock drivers over $clock_slew_limit ps at SS, $split_index new leaf buffers"
 
 # ELECTRICAL AND TIMING REPAIR
 repair_design -slew_margin 10 -cap_margin 10 -verbose
