@@ -20,6 +20,9 @@ srp_stage_report 4_3_before_repair
 # Legalize with the padding of the flow's own stages (flow/settings/place.mk).
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Setup is repaired to a margin: in trial-7 the worst path (accumulate_mode through the 100-bit adder) met with
+# +0.1 ps here and read -65.7 ps after global routing, so the placement estimate is about 65 ps optimistic on it.
+set ::env(SETUP_SLACK_MARGIN) 40
 repair_timing_helper
 detailed_placement
 check_placement
