@@ -230,15 +230,25 @@ puts "eco_timing: [dict size $changed_nets] nets rerouted"
 global_route -end_incremental
 
 # DETAILED ROUTING
-# The router holds up to 40 GB on this block, so it starts only once 30 GB are free.
-proc available_gb {} {
-  set file [open /proc/meminfo]
-  regexp {MemAvailable:\s+(\d+)} [read $file] -> kb
-  close $file
+# The router holds up to 40 GB on this block with the design loaded, so it starts only once the memory that other
+# processes leave to this session, its own resident memory included, reaches 40 GB. A bar on free memory alone never
+# opens once this session holds more than the machine less the bar (trial-8: 32 GB resident after the repair, with
+# at most 15 GB free).
+proc meminfo_kb {file key} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp "$key:\\s+(\\d+)" $text -> kb]} {
+    error "eco_timing: no $key in $file"
+  }
+  return $kb
+}
+proc session_gb {} {
+  set kb [expr {[meminfo_kb /proc/meminfo MemAvailable] + [meminfo_kb /proc/[pid]/status VmRSS]}]
   return [expr {$kb / 1048576.0}]
 }
-while {[available_gb] < 30} {
-  puts "eco_timing: [format %.1f [available_gb]] GB free, waiting for 30"
+while {[session_gb] < 40} {
+  puts "eco_timing: [format %.1f [session_gb]] GB for this session, waiting for 40"
   after 60000
 }
 
