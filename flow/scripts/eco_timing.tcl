@@ -10,7 +10,13 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # SIGN-OFF PARASITICS
-# Sign-off's SS and FF are the flow's slow and fast corners.
+# Sign-off's SS and FF are the flow's slow and fast corners. The placement estimate comes first: the read
+# parasitics replace it on every net (the starting slack is the sign-off's -57.0 ps with and without it), and it
+# stays the resizer's source for the nets that the repair changes.
+# Without it the repair timed those nets with wire load models, which add no wire in this kit (EST-0027), and its
+# rebuffering failed on them (RSZ-0075): trial-8's repair then inserted 1 buffer and read +30.1 ps, and with the
+# estimate it inserted 108 and read +20.6 ps from the same start (-57.0 ps).
+estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
 
