@@ -225,13 +225,33 @@ Where the covering test does not exist yet, the row says so.
      - The ECO's repair read +4.5 ps of setup slack after its changes, and the sign-off found -73.3 ps on the same
        path, where an adder net of 31 fF was left unbuffered (trial-7).
      - high
-     - Open. The ECO's timing of changed and neighbouring nets is not the sign-off's; the next ECO times every net
-       with the sign-off's parasitics, or is judged by a sign-off run of the slack check before routing is final.
-     - Trial-7's ECO report (6_1_eco_repaired) against its whole sign-off run.
+     - Open. The ECO's timing of changed and neighbouring nets is not the sign-off's. A probe on the flow's small
+       example block (its routed database, with the extracted parasitics read back scaled eight times) showed the
+       read parasitics kept through ``global_route -start_incremental`` and ``repair_design``: the worst slack did not
+       move, so unchanged nets are timed with the sign-off's parasitics. Trial-8's ECO log names the gap in the
+       changed nets: before each repair the resizer warns "EST-0027 no estimated parasitics. Using wire load
+       models", so a net whose driver it resizes or whose loads it moves is timed with wire load models, which add
+       no wire in this kit, and its rebuffering fails on such nets (428 RSZ-0075 warnings, the worst path's adder gate
+       ``_57612_`` among them, the gate that trial-7's ECO also left unbuffered). Trial-8's ECO read +30.1 ps after
+       its repair from -57.0 ps. With a placement estimate set before the sign-off's parasitics are read (commit
+       2e14f39) the same repair on the same database inserted 108 buffers instead of 1, with no EST-0027 or
+       RSZ-0075 warning, and read +20.6 ps; that ECO has not been routed or judged by the sign-off yet.
+     - Trial-7's ECO report (6_1_eco_repaired) against its whole sign-off run; trial-8's ECO log
+       (runs/trial-8/record.rst). No sign-off run has judged an ECO database of trial-8.
    * - U8
      - The clock trunk's non-default rule doubles the M5 width, an even multiple of the minimum, which M5.W.3 forbids:
        two markers next to the trunk buffer clock_trunk_1 (trial-7).
      - medium
-     - Open. The rule needs an odd multiple of the M5 width (flow/scripts/cts_prepare.tcl), which takes a new clock
-       tree stage. The deck judges a sample of windows, so earlier runs may have had the markers unseen.
-     - Trial-7's drc check.
+     - Closed in the windows that the deck judges. The rule now triples the M5 to M7 width (flow/scripts/cts_prepare.tcl,
+       commit 9e4c54e), since M5.W.3, M6.W.3 and M7.W.3 forbid even multiples. Trial-8's drc check found no marker in
+       its 114 of 570 windows; it judges a sample, so the other windows are not shown clean.
+     - Trial-8's drc check (runs/trial-8/record.rst).
+   * - U9
+     - The early clock that the tree gives the four accumulate_mode registers (flow/scripts/cts_skew.tcl) uses up the
+       skew budget: with extracted parasitics clk skew reads 92.0 ps at SS and 81.3 ps at FF against 80, from lane 1's
+       ``accumulate_mode[1]`` (252.3 ps) to a register of clkbuf_leaf_179 (344.4 ps), the leaf with the worst clock
+       slew (trial-8). The tree stage's estimate had read 64.8 ps.
+     - medium
+     - Open. The worst setup path no longer starts at a mode register in trial-8, so the early clock can be given
+       up, or limited to the skew budget; the ECO's split of clkbuf_leaf_179 brings the late end in, not yet judged.
+     - Own clock report on trial-8's base database (listed misses clock_skew_clk_slow and clock_skew_clk_fast).

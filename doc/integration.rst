@@ -42,7 +42,7 @@ the LEF.
 
 The LEF abstract obstructs M1 to M9 over the whole die, except the M9 supply straps, which are pins. The block
 therefore leaves no metal layer to the SoC: nothing may be routed over it, and the SoC grid reaches the block only
-through vias onto the M9 straps from the layer above. We keep a halo of 2 um around the block to the SoC's cells, as
+through vias onto the M9 straps from the layer above. Keep a halo of 2 um around the block to the SoC's cells, as
 the block keeps around its own macros.
 
 Clock
@@ -299,9 +299,11 @@ Open items
 
 - The block is not signed off. Trial-6 missed setup by 173.6 ps at SS in lane 0's multiply-accumulate; trial-7
   registers the accumulate-mode decode, and its ECO and routing repair give the database that the views come
-  from (runs/trial-7/record.rst gives its sign-off). The views are written again from the release database.
+  from (runs/trial-7/record.rst gives its sign-off). Trial-8's base database missed setup by 57.0 ps before its
+  ECO, and its clock skew on clk read 92.0 ps at SS against 80 (runs/trial-8/record.rst); no views were written
+  from it. The views are written again from the release database.
 - ``make views-check`` fails in the wrapper check on trial-7's views: setup with derates has no negative slack in func
   and bist, but hold at ``s_axi_arvalid`` and ``s_axi_rready`` reads 15.1 and 15.4 ps less slack through the model
   than in the block, against a tolerance of 15 ps (the model is the pessimistic side). On trial-5's views, setup at
-  six scan inputs read 15 to 38 ps better through the model, which we take to be the slew of the port driver at the
+  six scan inputs read 15 to 38 ps better through the model, most likely the slew of the port driver at the
   first gate that the scalar arcs leave out.

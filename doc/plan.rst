@@ -442,7 +442,7 @@ Power
 Rails on M1 and M2, a mesh on M5 and M6, and a top mesh on M7 to M9 whose M9 straps are the supply pins.
 A macro grid joins each macro's M4 supply pins to M5. Signals route on M2 to M7.
 
-The SoC feeds the block from its own grid above it. We take that grid's east-west straps to stand 50 um apart for each
+The SoC feeds the block from its own grid above it. That grid's east-west straps are taken to stand 50 um apart for each
 rail, VDD and VSS alternating 25 um apart, and to join every M9 strap of their net where they cross it. The IR-drop
 check uses these crossings as its sources, not the whole length of the M9 straps, which would hide the drop along
 them. The static drop must stay within 2% of the supply on each rail, with each single-port SRAM at 3.5 mW and the
