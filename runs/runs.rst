@@ -122,3 +122,16 @@ fast corner; overflow is global routing's; area is the standard-cell area in um2
      - 0 at global routing
      - 0 after the routing repair; signoff drc fails on 2 markers, routing passes
      - 18,085 (135,734 cells), utilization 51.7%
+   * - trial-8
+     - sources of commit edd2166: clock trunk rule of three times the M5 to M7 width, a leaf of its own for each
+       register on an inner tree net, early clock for the accumulate_mode registers, repair margins of 40 ps after
+       the tree and 35 ps in the ECO; built from an empty build folder (runs/trial-8/record.rst)
+     - GDS of the base variant and whole sign-off run on it (``-D variant=base --record``): SIGNOFF FAIL
+       (electrical, 9 slew pins at FF; drc only on its stale pending row; rebuilt, no views built), open slack and
+       clocks; the ECO repaired to its own estimate and was stopped before its detailed routing
+     - -0.057 at sign-off (SS, func and bist); -0.043 in the flow after global routing
+     - -1.38 at sign-off (128 endpoints)
+     - -0.0101 at FF in shift, -0.0099 at FF in func (base database, before the ECO)
+     - 0 at global routing
+     - 0 after detailed routing; signoff drc finds no marker in its windows, routing passes
+     - 18,070 (135,612 cells), utilization 51.6%
