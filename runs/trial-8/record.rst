@@ -216,7 +216,7 @@ Not run or not judged
 - The ECO's detailed routing, its final report and GDS, the routing repair (``make eco-route``), the views and a
   whole sign-off run on the variant eco_route: the ECO's timing step was stopped by hand at 22:46 while it waited
   for memory before routing, since its routing, the routing repair, the views and a whole sign-off run (about
-  two and a half hours in trial-7) could not end within the session. The ECO database of trial-8 was therefore
+  two and a half hours in trial-7) could not end in the time left. The ECO database of trial-8 was therefore
   not judged, and the committed views are still trial-7's.
 - ``make signoff`` did not run as one command: ``make final``, ``make eco`` (stopped in its timing step), then
   ``make eco-timing`` again after the memory bar's fix, as described under ECO.

@@ -90,8 +90,8 @@ Every miss stands in signoff/pending with its figure, cause and the attempts mad
   at two AXI inputs, against 15 ps; the models are the pessimistic side.
 - ``make signoff`` has not run from a clean checkout end to end in one command: trial-8 ran ``make final``, then
   ``make eco``, whose timing step was stopped while it waited for memory (its bar is now fixed) and run again, and
-  was stopped by hand before detailed routing, since the session had no time left for routing, the routing repair,
-  the views and a whole sign-off run.
+  was stopped by hand before detailed routing, since routing, the routing repair, the views and a whole sign-off
+  run could not end in the time left.
 - No release has been made. The two-port SRAM draws 5.51 mW in its own view, 1.01 mW above the specified 4.5 mW,
   and the IR analysis counts the view's figure.
 - Mutant 102 (a lane ignoring a reciprocal request two stages into its pipeline) changes only when results arrive,
