@@ -149,7 +149,9 @@ the run started at commit 0184c15, whose change is to the ECO script alone.
 - electrical: the nine pins are A1 inputs in lane 1's logic, 0.1 to 4.2 ps over the 320 ps limit at FF. Trial-6 and
   trial-7 passed this check.
 - clocks: the worst pin is a register of clkbuf_leaf_179 (BUFx12f, 10 registers), which the ECO found at 89.2 ps
-  at SS and split. Trial-7's worst case, a register on an inner tree net, has a leaf of its own in trial-8.
+  at SS and split. Read from the base database afterwards: the leaf sits at (104.7, 177.4) um near the north edge
+  and drives 11 clock pins spread 33 um wide (x 77 to 110 um, y 174 to 180 um) with 113 um of wire, against the
+  tree stage's cluster span of 25 um; clkbuf_leaf_176 spans 32 um with 30 pins and 88 um of wire. Trial-7's worst case, a register on an inner tree net, has a leaf of its own in trial-8.
 - drc: no marker in the judged windows (114 of 570, drawn with the default seed as in trial-7; whether the window
   of trial-7's two M5.W.3 markers was among them was not read). The only failing item is the pending row written
   for trial-7's markers, now removed.
