@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it. Each row gives the failing case,
 its severity, the fix that the specification now holds, and the test or run that covers it. Rows R1 to R9 come from the
 first review of the plan; rows S1 to S5 from a second reading of the plan and the requirements, and S6 from a
-failing bench run. Rows T1 to T4 come from a review of the build at two lanes (``LANES = 2`` in srp_top), and rows U1 to U8 from the
+failing bench run. Rows T1 to T4 come from a review of the build at two lanes (``LANES = 2`` in srp_top), and rows U1 to U9 from the
 closure of trial-5's misses.
 Where the covering test does not exist yet, the row says so.
 
@@ -225,19 +225,20 @@ Where the covering test does not exist yet, the row says so.
      - The ECO's repair read +4.5 ps of setup slack after its changes, and the sign-off found -73.3 ps on the same
        path, where an adder net of 31 fF was left unbuffered (trial-7).
      - high
-     - Open. The ECO's timing of changed and neighbouring nets is not the sign-off's. A probe on the flow's small
-       example block (its routed database, with the extracted parasitics read back scaled eight times) showed the
-       read parasitics kept through ``global_route -start_incremental`` and ``repair_design``: the worst slack did not
-       move, so unchanged nets are timed with the sign-off's parasitics. Trial-8's ECO log names the gap in the
-       changed nets: before each repair the resizer warns "EST-0027 no estimated parasitics. Using wire load
-       models", so a net whose driver it resizes or whose loads it moves is timed with wire load models, which add
-       no wire in this kit, and its rebuffering fails on such nets (428 RSZ-0075 warnings, the worst path's adder gate
-       ``_57612_`` among them, the gate that trial-7's ECO also left unbuffered). Trial-8's ECO read +30.1 ps after
-       its repair from -57.0 ps. With a placement estimate set before the sign-off's parasitics are read (commit
-       2e14f39) the same repair on the same database inserted 108 buffers instead of 1, with no EST-0027 or
-       RSZ-0075 warning, and read +20.6 ps; that ECO has not been routed or judged by the sign-off yet.
-     - Trial-7's ECO report (6_1_eco_repaired) against its whole sign-off run; trial-8's ECO log
-       (runs/trial-8/record.rst). No sign-off run has judged an ECO database of trial-8.
+     - Open. The ECO's timing of the nets that it changes is not the sign-off's. Unchanged nets keep the read
+       parasitics (a probe on the flow's small example block: with the extracted parasitics read back scaled eight
+       times, the worst slack did not move through ``global_route -start_incremental`` and ``repair_design``).
+       Trial-8's ECO log showed the changed nets timed with wire load models (EST-0027), which add no wire in this
+       kit, and its rebuffering failing there (428 RSZ-0075). Commit 2e14f39 sets a placement estimate before the
+       sign-off's parasitics are read; trial-9 routed and signed off that ECO: its repair read +20.6 ps, and the
+       sign-off found -68.8 ps on the same path as before the ECO (-57.0 ps). On trial-8's base database the
+       placement estimate reads 41 ps more slack than the sign-off's parasitics on average over the 1,000 worst
+       endpoints (+27.6 against -57.0 ps at real_accumulator[97]), and any net that the repair touches, even by a
+       move that it takes back, is timed with it from then on. A uniformly scaled estimate is pessimistic by 68 to
+       105 ps, since the error is net by net. The estimate that ``estimate_parasitics -global_routing`` reads from
+       the routed wires is within 8 ps on average on the 100 worst endpoints (-4.2 ps over the 1,000 worst).
+     - Trial-9's ECO log, its sign-off on the variants eco and eco_route, and the comparison of the estimates on
+       trial-8's base database (runs/trial-9/record.rst).
    * - U8
      - The clock trunk's non-default rule doubles the M5 width, an even multiple of the minimum, which M5.W.3 forbids:
        two markers next to the trunk buffer clock_trunk_1 (trial-7).
@@ -252,6 +253,9 @@ Where the covering test does not exist yet, the row says so.
        ``accumulate_mode[1]`` (252.3 ps) to a register of clkbuf_leaf_179 (344.4 ps), the leaf with the worst clock
        slew (trial-8). The tree stage's estimate had read 64.8 ps.
      - medium
-     - Open. The worst setup path no longer starts at a mode register in trial-8, so the early clock can be given
-       up, or limited to the skew budget; the ECO's split of clkbuf_leaf_179 brings the late end in, not yet judged.
-     - Own clock report on trial-8's base database (listed misses clock_skew_clk_slow and clock_skew_clk_fast).
+     - Closed on trial-9's routed ECO database: the ECO's split of clkbuf_leaf_179 brought the latest register in to
+       324.8 ps, and clk skew reads 72.4 ps at SS and 62.5 ps at FF against 80. The early end is still the mode
+       register (252.4 ps), so the margin is 7.6 ps at SS; the early clock stays while the worst setup path runs
+       from the accumulator's own registers, and is to be given up or limited if the tree changes.
+     - Own clock report on trial-9's variant eco_route (runs/trial-9/record.rst); the listed misses
+       clock_skew_clk_slow and clock_skew_clk_fast are removed.
