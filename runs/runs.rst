@@ -135,3 +135,15 @@ fast corner; overflow is global routing's; area is the standard-cell area in um2
      - 0 at global routing
      - 0 after detailed routing; signoff drc finds no marker in its windows, routing passes
      - 18,070 (135,612 cells), utilization 51.6%
+   * - trial-9
+     - trial-8's base database (sources of commit edd2166); ``make eco`` (timing step and final report) and
+       ``make eco-route`` with the ECO of commit 2e14f39 (placement estimate under the sign-off's parasitics), views
+       and whole sign-off run (runs/trial-9/record.rst)
+     - GDS of the variant eco_route and whole sign-off run on it (``--record``): SIGNOFF OPEN, 28 passed, slack
+       open; own checks 7 of 7
+     - -0.069 at sign-off (SS, func and bist); the ECO's own estimate read +0.021
+     - -1.87 at sign-off (134 endpoints)
+     - met in every mode and corner (+0.0051)
+     - not run (the base's global routes)
+     - 0 after the routing repair; signoff drc finds no marker in its windows, routing passes
+     - 18,093, utilization 51.7%
