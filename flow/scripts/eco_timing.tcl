@@ -10,13 +10,24 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # SIGN-OFF PARASITICS
-# Sign-off's SS and FF are the flow's slow and fast corners. The placement estimate comes first: the read
-# parasitics replace it on every net (the starting slack is the sign-off's -57.0 ps with and without it), and it
-# stays the resizer's source for the nets that the repair changes.
-# Without it the repair timed those nets with wire load models, which add no wire in this kit (EST-0027), and its
-# rebuffering failed on them (RSZ-0075): trial-8's repair then inserted 1 buffer and read +30.1 ps, and with the
-# estimate it inserted 108 and read +20.6 ps from the same start (-57.0 ps).
-estimate_parasitics -placement
+# Sign-off's SS and FF are the flow's slow and fast corners. The read parasitics time every net that the repair
+# leaves alone; a net that it changes is timed with the resizer's own estimate from then
+# on, so that estimate must be close to the sign-off's.
+# - With none, the repair timed those nets with wire load models, which add no wire in this kit (EST-0027), and its
+#   rebuffering failed on them (RSZ-0075): trial-7's repair read +4.5 ps, the sign-off -73.3 ps.
+# - The placement estimate reads 41 ps more slack than the sign-off's parasitics on the 1,000 worst endpoints of
+#   trial-8's base database: trial-9's repair read +20.6 ps with it, and the sign-off -68.8 ps.
+# - The estimate of the global routes on the routed database (the global router routes no net there, since every
+#   net has wires) is within 4.2 ps of the sign-off's on average on the same endpoints, within 8 ps on the 100
+#   worst. New and changed nets are routed by the incremental global routing that brackets the repair.
+# The global router takes the flow's layers and adjustments. The detailed placer's grid is built first
+# (check_placement): without it, the first buffer that the resizer places under global-route parasitics crashed
+# the session (a SIGSEGV in the placer's legal position, in the first attempt of trial-9's probe).
+source $::env(FLOW_SCRIPTS)/global_route.tcl
+remove_fillers
+check_placement
+global_route -congestion_iterations 30 -verbose
+estimate_parasitics -global_routing
 read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
 
@@ -60,7 +71,6 @@ foreach net [$block getNets] {
   dict set original_nets [$net getName] [net_pins $net]
 }
 
-source $::env(FLOW_SCRIPTS)/global_route.tcl
 global_route -start_incremental
 
 # SHIFT-MODE HOLD
@@ -233,7 +243,12 @@ dict for {name net} $changed_nets {
   }
 }
 puts "eco_timing: [dict size $changed_nets] nets rerouted"
-global_route -end_incremental
+# The incremental global routing of the changed nets ended with congestion on this block (GRT-0116 in the second
+# attempt of trial-9's probe, 4,882 nets). It is allowed here, and the detailed router's violation count decides;
+# that probe's detailed routing was stopped in its first pass, so a routed result of this step is not yet known.
+global_route -end_incremental -allow_congestion
+# The repaired and legalized database, so that routing can start again from it.
+write_db $::env(RESULTS_DIR)/6_1_eco_placed.odb
 
 # DETAILED ROUTING
 # The router holds up to 40 GB on this block with the design loaded, so it starts only once the memory that other
