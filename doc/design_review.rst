@@ -233,10 +233,13 @@ Where the covering test does not exist yet, the row says so.
        sign-off's parasitics are read; trial-9 routed and signed off that ECO: its repair read +20.6 ps, and the
        sign-off found -68.8 ps on the same path as before the ECO (-57.0 ps). On trial-8's base database the
        placement estimate reads 41 ps more slack than the sign-off's parasitics on average over the 1,000 worst
-       endpoints (+27.6 against -57.0 ps at real_accumulator[97]), and any net that the repair touches, even by a
-       move that it takes back, is timed with it from then on. A uniformly scaled estimate is pessimistic by 68 to
-       105 ps, since the error is net by net. The estimate that ``estimate_parasitics -global_routing`` reads from
-       the routed wires is within 8 ps on average on the 100 worst endpoints (-4.2 ps over the 1,000 worst).
+       endpoints (+27.6 against -57.0 ps at real_accumulator[97]), and a net that the repair changes is timed with
+       it from then on. A uniformly scaled estimate is pessimistic by 68 to
+       105 ps, since the error is net by net. The estimate that ``estimate_parasitics -global_routing`` gives on
+       the routed database is within 8 ps on average on the 100 worst endpoints (-4.2 ps over the 1,000 worst).
+       The ECO now repairs on that estimate (flow/scripts/eco_timing.tcl, committed after trial-9): in a probe on
+       the same database its repair read -13.9 ps at that estimate; its routing was stopped in the first pass, and
+       no sign-off run has judged it.
      - Trial-9's ECO log, its sign-off on the variants eco and eco_route, and the comparison of the estimates on
        trial-8's base database (runs/trial-9/record.rst).
    * - U8

@@ -64,8 +64,9 @@ Why the ECO read +20.6 ps
 
 A session on the base database (the ECO's own input) timed the worst path and every register input three ways:
 with the placement estimate alone, with the sign-off's SS parasitics, and with the estimate that
-``estimate_parasitics -global_routing`` gives on the routed database (the global router routes no net there, since
-every net has its wires, so the estimate is read from the wires with the kit's layer resistance and capacitance).
+``estimate_parasitics -global_routing`` gives on the routed database after ``global_route`` (which routed no net
+there, since every net has its wires: "Routed nets: 0"; how the estimate then models the wired nets was not read
+in the tool's source, only its slacks were compared).
 Sorted by the sign-off parasitics' slack, the estimates read against them (slack by the estimate less slack by the
 sign-off's parasitics):
 
@@ -88,17 +89,17 @@ sign-off's parasitics):
      - -77.2 ps
      - -68.1 ps
      - -131.6 ps
-   * - from the routed wires (``-global_routing``)
+   * - global routing (``-global_routing``) on the routed database
      - +7.3 ps (-8.2 to +22.2)
      - -4.2 ps
      - -41.5 ps
 
 On the worst path the placement estimate gives place27393's net 18.8 fF where the extraction has 32.0, and the
-adder gate _57612_'s net 15.7 fF where it has 26.1. A net that the repair touches, even by a move that it takes
-back, is timed with the estimate from then on, so the repair counted about 40 ps of slack on the worst endpoints
-that the routed database does not have. Scaling the estimate's wires uniformly does not correct it: the error is
-net by net, and the scaled estimates are pessimistic by 68 to 105 ps on the same endpoints. The estimate from the
-wires is within 8 ps on average on the 100 worst endpoints.
+adder gate _57612_'s net 15.7 fF where it has 26.1. A net that the repair changes is timed with the estimate from
+then on, so the repair counted about 40 ps of slack on the worst endpoints that the routed database does not have.
+Scaling the estimate's wires uniformly does not correct it: the error is net by net, and the scaled estimates are
+pessimistic by 68 to 105 ps on the same endpoints. The global-routing estimate on the routed database is within
+8 ps on average on the 100 worst endpoints.
 
 Sign-off on the variant eco_route
 ---------------------------------
@@ -160,10 +161,27 @@ s_axi_arvalid reads 126.1 ps through the model against 141.2 ps in the block (15
 82.3 against 97.8 ps (15.5 ps apart), against a tolerance of 15 ps; the model is the pessimistic side. Setup
 through the models has no negative slack in func and bist.
 
-Probe: the ECO with the estimate from the routed wires
-------------------------------------------------------
+Probe: the ECO with the global-routing estimate
+----------------------------------------------
 
-PROBE_PLACEHOLDER
+The ECO's timing script with the global-routing estimate in place of the placement estimate (a copy in the build
+folder; its code is that of flow/scripts/eco_timing.tcl as committed after this run, comments aside) ran on the same
+base database, parasitics and shift-mode list, as the variant eco_probe2 on 8 threads:
+
+- First attempt: the session crashed (SIGSEGV in the detailed placer's legal position, ``pointOffMacro``) at the
+  first shift-hold buffer, since the placer's grid was not built; ``check_placement`` before the repair builds it.
+- Second attempt: the repair ran, and the incremental global routing of the changed nets then stopped with
+  GRT-0116 (congestion); ``-allow_congestion`` on ``global_route -end_incremental`` lets the detailed router take
+  them.
+- Third attempt: from the same -57.0 ps, setup repair resized 1,227 cells (1,043 to a faster Vt), inserted 118
+  buffers (2 to split loads), cloned 9 and swapped pins on 96, and stopped at -13.9 ps (RSZ-0062; 49 endpoints
+  under the 35 ps margin); hold repair inserted 11 buffers (+5.1 ps). 8,128 cells were new or resized and 4,882
+  nets lost their wires. Since this estimate tracks the sign-off's parasitics on the worst endpoints (within 8 ps
+  on average), the repair's -13.9 ps is a closer guess at the routed result than trial-9's +20.6 ps, but it was not
+  routed to the end: its detailed routing was stopped by hand 14 minutes into its first pass (30%, 2,892
+  violations), so that the work could land within the session. No sign-off run has judged it.
+
+The change is committed in flow/scripts/eco_timing.tcl, so that the next ``make eco`` runs it.
 
 Test results
 ------------
@@ -186,3 +204,4 @@ Not run or not judged
   ``make views-update`` and ``make signoff-command`` ran one after the other. The ECO's parasitics step was not
   run again: the base database and its extraction were trial-8's.
 - No release run: setup misses.
+- The probe's detailed routing, final report and sign-off (see Probe).

@@ -73,9 +73,13 @@ Every miss stands in signoff/pending with its figure, cause and the attempts mad
   1,000 worst endpoints (design review U7). Attempts: the reciprocal unit's region and synthesis variants (trial-6,
   -173.6 ps), the accumulate-mode decode registered a stage earlier (trial-7, -73.3 ps), an early clock for the
   mode registers with larger repair margins (trial-8, -57.0 ps before the ECO), and the ECO with the placement
-  estimate (trial-9, -68.8 ps). The estimate read from the routed wires (``estimate_parasitics -global_routing``)
-  is within 8 ps of the sign-off's on the 100 worst endpoints; an ECO on it is the next attempt
-  (runs/trial-9/record.rst).
+  estimate (trial-9, -68.8 ps). The global-routing estimate on the routed database (``estimate_parasitics -global_routing``)
+  is within 8 ps of the sign-off's on the 100 worst endpoints. The ECO now repairs on it (flow/scripts/eco_timing.tcl,
+  committed after trial-9); on trial-8's base database its repair read -13.9 ps at that estimate, and its routing
+  was stopped in the first pass, so no routed or signed-off result of it exists yet (runs/trial-9/record.rst).
+- The committed views are trial-9's, written with the ECO of commit 2e14f39. The ECO changed after them, so a build
+  from this commit gives another database, whose views the rebuilt check will compare with these until they are
+  written again.
 - The views' wrapper check reads hold at s_axi_arvalid and s_axi_rready 15.1 and 15.5 ps lower through the Liberty
   models than in the block, against a tolerance of 15 ps; the models are the pessimistic side. Setup through the
   models has no negative slack.
