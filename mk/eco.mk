@@ -54,3 +54,21 @@ eco-timing:
 # The final report and the GDS are the stock ORFS steps of the variant.
 eco-final:
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
+
+# ESTIMATES AGAINST THE SIGN-OFF
+# make estimate-compare times the routed base database with the resizer's estimates and with the sign-off's SS
+# parasitics of it (the ECO's copy), and prints how far each estimate lies from the sign-off's on the endpoints that
+# the sign-off's parasitics rank worst (flow/scripts/estimate_compare.tcl, scripts/estimate_compare.py). The named
+# path is trial-8's and trial-9's worst at sign-off.
+COMPARE_DIR = $(WORK_HOME)/objects/asap7/srp/base/estimate_compare
+COMPARE_STARTPOINT = gen_lane[0].u_lane/u_mac.real_product_q[2]$$_SDFF_PP0_/CLK
+COMPARE_ENDPOINT = gen_lane[0].u_lane/u_mac.real_accumulator[97]$$_SDFF_PP0_/D
+
+.PHONY: estimate-compare
+estimate-compare:
+	COMPARE_ODB=$(ECO_BASE_RESULTS)/6_final.odb COMPARE_SPEF=$(ECO_PARASITICS)/SS.spef COMPARE_DIR=$(COMPARE_DIR) \
+		COMPARE_STARTPOINT='$(COMPARE_STARTPOINT)' COMPARE_ENDPOINT='$(COMPARE_ENDPOINT)' \
+		$(ORFS) FLOW_VARIANT=base NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/scripts/estimate_compare.tcl \
+		RUN_LOG_NAME_STEM=estimate_compare
+	$(PYTHON) scripts/estimate_compare.py --dir $(COMPARE_DIR) --endpoint '$(COMPARE_ENDPOINT)' \
+		| tee $(COMPARE_DIR)/summary.txt

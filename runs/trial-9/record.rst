@@ -12,11 +12,11 @@ Stage times
 -----------
 
 The ECO's timing step 71 minutes (shift-mode hold buffers from trial-8's shift-mode session, since that result and
-the parasitics of the base database were unchanged; repair, legalization and incremental global routing about 17 minutes; detailed routing 55 minutes, 6,804
-violations after the first pass, 0 after the fifth, peak 47.7 GB with swap beside it), final report and GDS 10
-minutes, the routing repair 74 minutes (its router found 12 violations in the database that the ECO's session had
-left at 0, and ended at 0 after three passes), the views' parasitics 19 minutes, the views 6 minutes, the whole
-sign-off run 73 minutes.
+the parasitics of the base database were unchanged; repair, legalization and incremental global routing about 17
+minutes; detailed routing 55 minutes, 6,804 violations after the first pass, 0 after the fifth, peak 47.7 GB with
+swap beside it), final report and GDS 10 minutes, the routing repair 74 minutes (its router found 12 violations in
+the database that the ECO's session had left at 0, and ended at 0 after three passes), the views' parasitics 19
+minutes, the views 6 minutes, the whole sign-off run 73 minutes.
 
 ECO
 ---
@@ -62,7 +62,8 @@ AND2x2) and 2.6 fF more load on ``_57997_``.
 Why the ECO read +20.6 ps
 -------------------------
 
-A session on the base database (the ECO's own input) timed the worst path and every register input three ways:
+``make estimate-compare`` (flow/scripts/estimate_compare.tcl and scripts/estimate_compare.py, committed after this
+run) timed every register input of the base database (the ECO's own input) several ways:
 with the placement estimate alone, with the sign-off's SS parasitics, and with the estimate that
 ``estimate_parasitics -global_routing`` gives on the routed database after ``global_route`` (which routed no net
 there, since every net has its wires: "Routed nets: 0"; how the estimate then models the wired nets was not read
@@ -78,7 +79,7 @@ sign-off's parasitics):
      - 1,000 worst, mean
      - real_accumulator[97]
    * - placement
-     - +48.7 ps (+4.8 to +80.0)
+     - +48.7 ps (+4.8 to +81.1)
      - +41.0 ps
      - +27.6 ps (sign-off's parasitics: -57.0 ps)
    * - placement, wire capacitance 1.8 times
@@ -94,12 +95,26 @@ sign-off's parasitics):
      - -4.2 ps
      - -41.5 ps
 
-On the worst path the placement estimate gives place27393's net 18.8 fF where the extraction has 32.0, and the
-adder gate _57612_'s net 15.7 fF where it has 26.1. A net that the repair changes is timed with the estimate from
-then on, so the repair counted about 40 ps of slack on the worst endpoints that the routed database does not have.
-Scaling the estimate's wires uniformly does not correct it: the error is net by net, and the scaled estimates are
-pessimistic by 68 to 105 ps on the same endpoints. The global-routing estimate on the routed database is within
-8 ps on average on the 100 worst endpoints.
+The summary that ``make estimate-compare`` printed (endpoint names shortened):
+
+.. code-block:: text
+
+   sign-off parasitics: 45480 endpoints, worst -57.0 ps, real_accumulator[97] -57.0 ps
+   placement: 100 worst: mean +48.7 ps (+4.8 to +81.1); 1000 worst: mean +41.0 ps (+14.3 to +64.4);
+       real_accumulator[97] 27.6 ps
+   placement_c1.8: 100 worst: mean -104.9 ps (-152.6 to -55.9); 1000 worst: mean -103.8 ps (-153.3 to -58.6);
+       real_accumulator[97] -152.4 ps
+   placement_r1.3_c1.5: 100 worst: mean -77.2 ps (-133.9 to -29.4); 1000 worst: mean -68.1 ps (-121.3 to -30.9);
+       real_accumulator[97] -131.6 ps
+   global_routing: 100 worst: mean +7.3 ps (-8.2 to +22.2); 1000 worst: mean -4.2 ps (-22.5 to +14.8);
+       real_accumulator[97] -41.5 ps
+
+On the worst path (path_placement.rpt and path_signoff.rpt of the same run) the placement estimate gives
+place27393's net 18.8 fF where the extraction has 32.0, and the adder gate _57612_'s net 15.7 fF where it has 26.1.
+A net that the repair changes is timed with the estimate from then on, so the repair counted about 40 ps of slack
+on the worst endpoints that the routed database does not have. Scaling the estimate's wires uniformly does not
+correct it: the error is net by net, and the scaled estimates are pessimistic by 68 to 105 ps on the same
+endpoints. The global-routing estimate on the routed database is within 8 ps on average on the 100 worst endpoints.
 
 Sign-off on the variant eco_route
 ---------------------------------
