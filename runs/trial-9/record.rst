@@ -180,14 +180,14 @@ Probe: the ECO with the global-routing estimate
 ----------------------------------------------
 
 The ECO's timing script with the global-routing estimate in place of the placement estimate (a copy in the build
-folder; its code is that of flow/scripts/eco_timing.tcl as committed after this run, comments aside) ran on the same
+folder; its code is that of flow/scripts/eco_timing.tcl as of commit eff157a, comments aside) ran on the same
 base database, parasitics and shift-mode list, as the variant eco_probe2 on 8 threads:
 
 - First attempt: the session crashed (SIGSEGV in the detailed placer's legal position, ``pointOffMacro``) at the
   first shift-hold buffer, since the placer's grid was not built; ``check_placement`` before the repair builds it.
 - Second attempt: the repair ran, and the incremental global routing of the changed nets then stopped with
-  GRT-0116 (congestion); ``-allow_congestion`` on ``global_route -end_incremental`` lets the detailed router take
-  them.
+  GRT-0116 (congestion); ``-allow_congestion`` on ``global_route -end_incremental`` lets the step go on to
+  detailed routing, whose violation count then decides.
 - Third attempt: from the same -57.0 ps, setup repair resized 1,227 cells (1,043 to a faster Vt), inserted 118
   buffers (2 to split loads), cloned 9 and swapped pins on 96, and stopped at -13.9 ps (RSZ-0062; 49 endpoints
   under the 35 ps margin); hold repair inserted 11 buffers (+5.1 ps). 8,128 cells were new or resized and 4,882
@@ -216,7 +216,7 @@ Not run or not judged
 
 - ``make signoff`` did not run as one command from an empty build folder: trial-8's base database was reused, and
   ``make eco-timing``, ``make eco-final``, ``make eco-route``, ``make views-parasitics``, ``make views``,
-  ``make views-update`` and ``make signoff-command`` ran one after the other. The ECO's parasitics step was not
-  run again: the base database and its extraction were trial-8's.
+  ``make views-update`` and ``make signoff-command`` ran one after the other. The ECO's parasitics and shift-mode
+  steps were not run again: the base database, its extraction and the shift-mode list were trial-8's.
 - No release run: setup misses.
 - The probe's detailed routing, final report and sign-off (see Probe).

@@ -123,7 +123,8 @@ utilization, the floorplan check and the four-state simulation. Trial-8 took 3 h
 base GDS on 8 to 12 threads (detailed routing 94 minutes, up to 48.9 GB of memory: the machine needs swap beside
 47 GB); in trial-9 the ECO took 81 minutes on 12 threads (its detailed routing 55, up to 47.7 GB), the routing
 repair 74, the views' parasitics 19, the views 6 and the whole sign-off run 73 on 10 jobs. `make signoff-bad` shows
-each own check failing on a damaged input, and `make views-bad` each check of the views. `make ir-estimate` judges a power grid before routing.
+each own check failing on a damaged input, and `make views-bad` each check of the views. `make estimate-compare` compares
+the resizer's parasitic estimates with the sign-off's on the routed base database. `make ir-estimate` judges a power grid before routing.
 
 ## Layout of the repository
 
