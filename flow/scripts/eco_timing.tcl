@@ -193,27 +193,67 @@ puts "eco_timing: [llength $leaf_drivers] clock drivers over $clock_slew_limit p
 
 # ELECTRICAL AND TIMING REPAIR
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# SCAN FLOPS ON FAILING PATHS
+# Scan flops are excluded cells, so the resizer never swaps them, and they keep the flow's LVT: at SS and 2 fF,
+# SDFHx1's clock to output is 61 ps in LVT and 50 ps in SLVT, and its setup time 29 and 26 ps. Every SDFHx1 that
+# launches or captures a path under the setup margin takes the SLVT flavour. The flavours share one layout, so
+# these flops keep their site and wires (see the locks below).
+set fast_flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_SL]
+if {$fast_flop eq "NULL"} {
+  error "eco_timing: no SDFHx1_ASAP7_75t_SL in the libraries"
+}
+set slow_flops {SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_R}
+set swapped_flops 0
+set flop_paths [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 10000 \
+  -endpoint_path_count 1]
+foreach path $flop_paths {
+  foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+    set pin_name [get_full_name $pin]
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ni $slow_flops} continue
+    $inst swapMaster $fast_flop
+    incr swapped_flops
+  }
+}
+puts "eco_timing: [llength $flop_paths] endpoints under $::env(ECO_SETUP_MARGIN) ps, $swapped_flops scan flops to SLVT"
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 srp_stage_report 6_1_eco_repaired
 
 # LEGALIZATION
-# The unchanged cells are LOCKED while the detailed placer runs and PLACED again after it.
+# The unchanged cells are LOCKED while the detailed placer runs and PLACED again after it. So are cells that only
+# changed Vt flavour: the flavours differ in their implant layers alone, so such a cell keeps its site and wires.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {} base
+  return $base
+}
 set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_placement_padding -global -left $pad -right $pad
 set locked {}
 set changed_cells {}
+set flavour_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $original_cells $name]
-      && [dict get $original_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $original_cells $name]} {
+    lassign [dict get $original_cells $name] original_master original_location
+  } else {
+    set original_master ""
+  }
+  if {$original_master ne "" && [footprint $original_master] eq [footprint $master]
+      && $original_location eq [$inst getLocation]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+    if {$original_master ne $master} {
+      incr flavour_swaps
+    }
   } elseif {[$inst getPlacementStatus] ni {FIRM FIXED COVER}} {
     lappend changed_cells $name
   }
 }
-puts "eco_timing: [llength $locked] cells locked, [llength $changed_cells] new or resized"
+puts "eco_timing: [llength $locked] cells locked ($flavour_swaps of them in a new Vt flavour), [llength $changed_cells] new or resized"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
