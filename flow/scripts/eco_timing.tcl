@@ -209,8 +209,8 @@ set flop_paths [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MA
   -endpoint_path_count 1]
 foreach path $flop_paths {
   foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
-    set pin_name [get_full_name $pin]
-    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {[string first / [get_full_name $pin]] < 0} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {$inst eq "NULL" || [[$inst getMaster] getName] ni $slow_flops} continue
     $inst swapMaster $fast_flop
     incr swapped_flops
