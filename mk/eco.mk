@@ -10,7 +10,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 ECO_RESULTS = $(WORK_HOME)/results/asap7/srp/eco
 ECO_PARASITICS = $(ECO_RESULTS)/parasitics
 ECO_STAMPS = $(WORK_HOME)/objects/asap7/srp/eco/stamps
-ECO_INPUTS = mk/eco.mk flow/scripts/eco_shift_hold.tcl flow/scripts/eco_timing.tcl $(ECO_BASE_RESULTS)/6_final.odb
+ECO_INPUTS = mk/eco.mk flow/scripts/eco_shift_hold.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_skew.tcl $(ECO_BASE_RESULTS)/6_final.odb
 ECO_LOGS = $(WORK_HOME)/logs/asap7/srp/eco
 ECO_STEP = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) \
 	ECO_PARASITICS=$(ECO_PARASITICS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(3)

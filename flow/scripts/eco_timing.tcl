@@ -218,6 +218,8 @@ foreach path $flop_paths {
 }
 puts "eco_timing: [llength $flop_paths] endpoints under $::env(ECO_SETUP_MARGIN) ps, $swapped_flops scan flops to SLVT"
 
+source $::env(FLOW_SCRIPTS)/eco_skew.tcl
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 srp_stage_report 6_1_eco_repaired
