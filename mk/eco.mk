@@ -3,7 +3,8 @@
 # eco up to its GDS. It runs again when the content of the base database or of the ECO's scripts changes.
 ECO_BASE_RESULTS = $(WORK_HOME)/results/asap7/srp/base
 ECO_THREADS ?= 8
-ECO_HOLD_MARGIN ?= 5
+# Hold at sign-off read 5 ps below the ECO's estimate in trial-10 (+5.0 ps repaired, -0.006 ps signed off at FF).
+ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 35
 
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)

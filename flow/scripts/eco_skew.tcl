@@ -3,10 +3,12 @@
 # launched, on a leaf at the earliest arrival of the tree, and sizing stalled 9 to 14 ps short on such paths. A
 # leaf whose registers capture a failing path, while the paths that they launch and their hold have room for one
 # more buffer, gets a buffer of the leaf driver's master between the driver and its loads. Only leaves that stay
-# at least skew_guard below the latest register arrival are delayed, so the insertion delay and the skew do not
-# grow. Arrivals and slacks are the session's (both corners); the repairs that follow see the new clock.
+# at or below the latest register arrival are delayed, so the insertion delay and the skew do not grow by more than
+# the stage's error. In trial-10 a margin of 5 ps below the latest kept 16 of the 23 failing leaves, among them
+# clkbuf_leaf_112, whose real_accumulator[81] was then the worst endpoint at sign-off (-13.4 ps); clk skew had
+# 7.6 ps of room to its limit. Arrivals and slacks are the session's (both corners); the repairs that follow see
+# the new clock.
 set skew_stage 15
-set skew_guard 5
 set skew_launch_room 5
 
 proc skew_pin {inst name} {
@@ -92,10 +94,14 @@ dict for {name figures} $leaves {
   if {$capture >= 0} continue
   set launch [skew_launch $name $clock_pins 100]
   set room [expr {$launch - $skew_stage >= max($capture + $skew_stage, $skew_launch_room)}]
-  set early [expr {$arrival + $skew_stage <= $latest - $skew_guard}]
+  set early [expr {$arrival + $skew_stage <= $latest}]
   set held [expr {$hold - $skew_stage >= $::env(ECO_HOLD_MARGIN)}]
-  # A leaf that also clocks a macro or a clock gate would delay clocks whose paths were not read here.
+  # A leaf that also clocks a macro or a clock gate would delay clocks whose paths were not read here. A leaf
+  # split in this session is left alone, since its arrival here is not the sign-off's: in trial-10 clock_split_1
+  # read 290.7 ps here, and with its delay buffer its registers read 334.7 ps at sign-off, the latest of the block
+  # (clk skew 82.2 ps against 80).
   set driver [$block findInst $name]
+  set original [dict exists $original_cells $name]
   set leaf_net [[$driver findITerm Y] getNet]
   set registers_only 1
   foreach iterm [$leaf_net getITerms] {
@@ -104,7 +110,7 @@ dict for {name figures} $leaves {
       set registers_only 0
     }
   }
-  set verdict [expr {$room && $early && $held && $registers_only ? "delayed" : "kept"}]
+  set verdict [expr {$room && $early && $held && $registers_only && $original ? "delayed" : "kept"}]
   set launch_text [expr {$launch < 1e29 ? [format %.1f $launch] : "none"}]
   puts [format "eco_skew: %s capture %.1f launch %s hold %.1f arrival %.1f (latest %.1f) %s" \
     $name $capture $launch_text $hold $arrival $latest $verdict]

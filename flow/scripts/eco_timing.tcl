@@ -320,14 +320,16 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -or_seed $:
   -drc_report_iter_step 5]
 
 # A pin of an untouched net can lose its access point (DRT-1231). Those nets' wires are destroyed too and the
-# router runs again. After such an error the router does not converge in the same session (trial-7: 64 iterations
-# at 1,923 violations without a change), so a second or third attempt runs its first three iterations only, and
-# the routing repair stage (flow/scripts/eco_route.tcl) finishes the database in a session of its own.
+# router runs again. After such an error the router may not converge in the same session (trial-7: 64 iterations
+# at 1,923 violations without a change), so a second or third attempt stops after eleven passes, and the routing
+# repair stage (flow/scripts/eco_route.tcl) finishes the database in a session of its own. In trial-10 the second
+# attempt went from 12,453 to 522 violations in its four passes, the last two taking 4 and 2 minutes, while the
+# routing repair's session spends about 30 minutes on each of its first passes over the whole block.
 set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
   set attempt_args $route_args
   if {$attempt > 1} {
-    lappend attempt_args -droute_end_iter 3
+    lappend attempt_args -droute_end_iter 10
   }
   if {![catch {detailed_route {*}$attempt_args} message]} break
   if {![string match *DRT-1231* $message] || $attempt == 3} {
