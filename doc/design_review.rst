@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it. Each row gives the failing case,
 its severity, the fix that the specification now holds, and the test or run that covers it. Rows R1 to R9 come from the
 first review of the plan; rows S1 to S5 from a second reading of the plan and the requirements, and S6 from a
-failing bench run. Rows T1 to T4 come from a review of the build at two lanes (``LANES = 2`` in srp_top), and rows U1 to U9 from the
+failing bench run. Rows T1 to T4 come from a review of the build at two lanes (``LANES = 2`` in srp_top), and rows U1 to U10 from the
 closure of trial-5's misses.
 Where the covering test does not exist yet, the row says so.
 
@@ -237,11 +237,12 @@ Where the covering test does not exist yet, the row says so.
        it from then on. A uniformly scaled estimate is pessimistic by 68 to
        105 ps, since the error is net by net. The estimate that ``estimate_parasitics -global_routing`` gives on
        the routed database is within 8 ps on average on the 100 worst endpoints (-4.2 ps over the 1,000 worst).
-       The ECO now repairs on that estimate (flow/scripts/eco_timing.tcl, committed after trial-9): in a probe on
-       the same database its repair read -13.9 ps at that estimate; its routing was stopped in the first pass, and
-       no sign-off run has judged it.
+       The ECO now repairs on that estimate (flow/scripts/eco_timing.tcl, commit eff157a). In trial-10 its repair
+       read +1.5 ps of setup and +5.0 ps of hold, and the sign-off's parasitics of the routed result read -13.4 ps
+       and -0.006 ps, so the gap fell from 89 ps (trial-9) to about 15 ps on setup; the hold margin is raised to
+       10 ps for the 5 ps that hold lost (row U10).
      - Trial-9's ECO log, its sign-off on the variants eco and eco_route, and the comparison of the estimates on
-       trial-8's base database (runs/trial-9/record.rst).
+       trial-8's base database (runs/trial-9/record.rst); trial-10's ECO log and sign-off (runs/trial-10/record.rst).
    * - U8
      - The clock trunk's non-default rule doubles the M5 width, an even multiple of the minimum, which M5.W.3 forbids:
        two markers next to the trunk buffer clock_trunk_1 (trial-7).
@@ -262,3 +263,23 @@ Where the covering test does not exist yet, the row says so.
        from the accumulator's own registers, and is to be given up or limited if the tree changes.
      - Own clock report on trial-9's variant eco_route (runs/trial-9/record.rst); the listed misses
        clock_skew_clk_slow and clock_skew_clk_fast are removed.
+   * - U10
+     - The ECO's sizing stalled short of zero at its own estimate on the accumulator paths (trial-9's probe:
+       -13.9 ps at real_accumulator[97]). That path was captured 54 ps before its launch, on a leaf at the early end
+       of the tree, and launched by an LVT scan flop, which the resizer never swaps since scan flops are excluded
+       cells.
+     - high
+     - Open. The ECO gives every SDFHx1 that launches or captures a path under its setup margin the SLVT flavour
+       (914 flops in trial-10), and delays by one buffer each leaf whose registers capture a failing path while the
+       paths that it launches to other leaves, its hold and the latest register arrival leave room
+       (flow/scripts/eco_skew.tcl, 12 leaves in trial-10). Trial-10's repair then started at -41.6 ps instead of
+       -57.0 ps and read +1.5 ps; the sign-off read -13.4 ps on the ECO's database. Its worst path runs from
+       ``accumulate_mode[0]`` to ``real_accumulator[81]`` on clkbuf_leaf_112, a leaf that the step kept within its
+       5 ps margin under the latest register arrival; the step now goes up to the latest arrival, and the hold
+       margin is 10 ps, since hold at one delayed leaf lost 5 ps to the sign-off (-0.006 ps). The step also delayed
+       the split leaf clock_split_1, whose arrival it read at 290.7 ps while its registers became the latest of the
+       block at sign-off (334.7 ps, clk skew 82.2 ps against 80), so split leaves are now left alone. A probe of
+       these changes (commit cd67a16), stopped before routing, read -9.4 ps at its estimate, since clock_split_0,
+       whose registers capture at -45.5 ps, then keeps its clock: the split leaves' arrival must be read correctly
+       in the ECO's session before they can be delayed.
+     - Trial-10's ECO log and sign-off (runs/trial-10/record.rst).

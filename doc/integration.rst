@@ -6,8 +6,9 @@ views below. Ports, registers and protocols are in the interface
 specification (doc/interface.rst), and clocks, resets, test and floorplan in the specification (doc/plan.rst). These
 notes cover what the SoC needs beyond them to place, clock, reset, power and test the block.
 
-The block is not signed off yet (see Open items). The clock, scan, power and IR figures and the views come from run
-trial-9 (runs/trial-9/record.rst, the variant eco_route); the other figures come from run trial-6
+The block is not signed off yet (see Open items). The clock and scan figures and the views come from run trial-10
+(runs/trial-10/record.rst, the variant eco_route), the power and IR figures from run trial-9
+(runs/trial-9/record.rst, an earlier ECO of the same base database), and the other figures from run trial-6
 (runs/trial-6/record.rst) unless another run is named.
 
 Placement and pins
@@ -55,8 +56,9 @@ the clock to the middle of the block, where the tree starts.
 
 For clock balancing, the SoC treats the ``clk`` pin as a sink with the block's insertion delay. The Liberty models
 give it as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, without OCV and without the SoC's driver.
-With the 5% OCV derate the registers' clock arrives within these bounds (trial-9, flow/scripts/clock_report.tcl on
-the routed eco_route database with its extracted parasitics):
+With the 5% OCV derate the registers' clock arrives within these bounds (trial-10, flow/scripts/clock_report.tcl on
+the routed eco_route database with its extracted parasitics; at SS the spread on clk is 82.2 ps, over its 80 ps
+target, see Open items):
 
 .. list-table::
    :header-rows: 1
@@ -65,10 +67,10 @@ the routed eco_route database with its extracted parasitics):
      - clk, earliest / latest register
      - clk_axi, earliest / latest register
    * - SS, 0.63 V, 100 C
-     - 252.4 / 324.8 ps
-     - 294.1 / 301.8 ps
+     - 252.4 / 334.7 ps
+     - 294.0 / 301.8 ps
    * - FF
-     - 177.2 / 239.7 ps
+     - 177.2 / 247.0 ps
      - 202.2 / 210.1 ps
 
 The insertion to the register that the port budgets count from is written by the views' build into
@@ -171,7 +173,7 @@ search, and the ranked results read zero or stale data until then.
 Scan
 ----
 
-The block has 16 chains, ``scan_in[i]`` to ``scan_out[i]``. They hold 14,543 scan flops, at most 909 each (trial-9),
+The block has 16 chains, ``scan_in[i]`` to ``scan_out[i]``. They hold 14,543 scan flops, at most 909 each (trial-10),
 stitched in placement order after global placement. Every chain inverts, because SDFHx1 has only QN. The order of the
 flops in each chain is the one that ``make signoff-scan-chains`` reports from the routed database. Shift runs at
 100 MHz with ``test_mode`` and ``scan_en`` high, and the tester drives and strobes every pin on ``clk`` with 2 ns on
@@ -297,12 +299,13 @@ Checks of the views
 Open items
 ----------
 
-- The block is not signed off. Trial-9's database (the variant eco_route, from which the views come) misses setup
-  by 68.8 ps at SS in func and bist in lane 0's multiply-accumulate, on 134 endpoints; every other check of the
-  sign-off passes on it, hold included (runs/trial-9/record.rst). The views are written again from the release
+- The block is not signed off. Trial-10's database (the variant eco_route, from which the views come) misses setup
+  by 13.4 ps at SS in func and bist in lane 0's multiply-accumulate, on 5 endpoints, and hold by 0.004 ps at FF at
+  one scan input; its clk skew at SS is 82.2 ps against 80. Parasitics, electrical rules, clocks and LVS pass on it;
+  the whole sign-off did not run on it (runs/trial-10/record.rst). The views are written again from the release
   database, and their port timing can change with it.
-- ``make views-check`` fails in the wrapper check on trial-9's views: setup with derates has no negative slack in func
-  and bist, but hold at ``s_axi_arvalid`` and ``s_axi_rready`` reads 15.1 and 15.5 ps less slack through the model
+- ``make views-check`` fails in the wrapper check on trial-10's views: setup with derates has no negative slack in func
+  and bist, but hold at ``s_axi_arvalid`` and ``s_axi_rready`` reads 15.1 and 15.4 ps less slack through the model
   than in the block, against a tolerance of 15 ps (the model is the pessimistic side). On trial-5's views, setup at
   six scan inputs read 15 to 38 ps better through the model, most likely the slew of the port driver at the
   first gate that the scalar arcs leave out.

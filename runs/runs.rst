@@ -147,3 +147,15 @@ fast corner; overflow is global routing's; area is the standard-cell area in um2
      - not run (the base's global routes)
      - 0 after the routing repair; signoff drc finds no marker in its windows, routing passes
      - 18,093, utilization 51.7%
+   * - trial-10
+     - trial-8's base database (sources of commit edd2166); ``make eco`` and ``make eco-route`` with the ECO of commit
+       6de6511 (global-routing estimate, SLVT scan flops on failing paths, useful skew at 12 early leaves), views
+       (runs/trial-10/record.rst)
+     - GDS of the variant eco_route; sign-off ``--only`` parasitics, slack, electrical, clocks, routing, drc and lvs
+       (slack open); own checks 6 of 7 (clk skew 82.2 ps at SS)
+     - -0.013 at sign-off (SS, func and bist); the ECO's own estimate read +0.0015
+     - -0.029 at sign-off (5 endpoints)
+     - -0.000004 at FF in func, bist and shift (one scan input)
+     - not run (the base's global routes)
+     - 0 after the routing repair; signoff drc finds no marker in its windows, routing passes
+     - 18,099 (135,878 cells), utilization 51.7%

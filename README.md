@@ -6,17 +6,17 @@ of every member on 32 tone groups from the Gram matrix of the pool, maps it to c
 returns the group with its MCS fields and a score. One instance is built flat in ASAP7 at 1.0 GHz, with memory BIST
 over its 18 SRAMs and scan.
 
-![routed layout of trial-9's ECO database (variant eco_route), cells coloured by unit](runs/trial-9/final.png)
+![routed layout of trial-10's ECO database (variant eco_route), cells coloured by unit](runs/trial-10/final.png)
 
 The specification is in doc/plan.rst, the ports and registers in doc/interface.rst, the review of the plan in
 doc/design_review.rst, and the notes for chip integration in doc/integration.rst. The block is **not signed off**.
-Run trial-9 took trial-8's routed base database through the ECO (with a placement estimate under the sign-off's
-parasitics) and the routing repair, wrote the views of the result, and ran the whole sign-off command on it (variant
-eco_route). It ended SIGNOFF OPEN with 28 checks passed and one open: setup misses by 68.8 ps at SS in func and bist
-on 134 endpoints in lane 0's multiply-accumulate (see Open items). Hold, data slew and clock slew, which trial-8's
-base database missed, pass after the ECO, as do DRC in the deck's windows, IR drop, LVS, routing, the RTL match, the
-gate-level runs and the rebuilt views. The picture shows the routed database of the variant eco_route, one colour a
-unit: lane 0, lane 1, the reciprocal unit, the rate unit, the sequencer and BIST.
+Run trial-10 took trial-8's routed base database through the ECO (repair on the global-routing estimate, SLVT scan
+flops on failing paths and useful skew at early clock leaves) and the routing repair, and wrote the views of the
+result (variant eco_route). The sign-off command judged its timing, clocks, electrical rules, routing, DRC and LVS
+(``--only``, not the whole run): setup misses by 13.4 ps at SS on 5 endpoints and hold by 0.004 ps at FF at one scan input, while parasitics,
+electrical rules, clocks, routing, DRC in the deck's windows and LVS pass; the own clock report reads 82.2 ps of
+clk skew at SS against 80. The picture shows the routed database of the variant eco_route, one
+colour a unit: lane 0, lane 1, the reciprocal unit, the rate unit, the sequencer and BIST.
 
 ## RTL freeze
 
@@ -31,11 +31,12 @@ test, written in its commit and in the run record. Since the freeze:
 
 ## Targets and measured results
 
-Trial-9's database is the variant eco_route: trial-8's base database (sources of commit edd2166) after the ECO and
-the routing repair of commit 2e14f39. Its whole sign-off run (``signoff run signoff/srp.toml -j 10 --record``, from
-``make signoff-command``) wrote runs/signoff.csv. The own checks ran on the same database
-(``make signoff-scripts FLOW_VARIANT=eco_route``, then the two clock reports again once their listed misses were
-removed from signoff/pending): all 7 pass.
+Trial-10's database is the variant eco_route: trial-8's base database (sources of commit edd2166) after the ECO and
+the routing repair of commit 6de6511. The sign-off command ran only some checks on it (``signoff run
+signoff/srp.toml --only parasitics,slack,electrical,clocks,routing,drc,lvs -D variant=eco_route``), and the own
+checks ran on it (``make signoff-scripts FLOW_VARIANT=eco_route``, 6 of 7 pass). Rows that trial-10 did not judge
+give trial-9's whole sign-off run, on trial-9's database (the same RTL, bench and base database, an earlier ECO),
+which wrote runs/signoff.csv.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -43,50 +44,59 @@ removed from signoff/pending): all 7 pass.
 | coverage of lines / branches | 90% / 90% | pass; 99.6% / 99.1% in trial-8's run on the same RTL and bench, seven written exclusions | trial-9 sign-off; trial-8 sign-off for the figures |
 | mutants caught, all / control | 85% / 70% | pass, 8 survivors listed; 93.3% / 70.0% in trial-8's run on the same RTL and bench | trial-9 sign-off; trial-8 sign-off for the figures |
 | move on an eight-station group | 1,600 cycles at four lanes, 3,200 at two | 2,441 cycles at two lanes (1,220.5 scaled) | trial-9 sign-off (goals) |
-| BIST march over 18 macros | 30,000 cycles | 2,570 cycles; a stuck bit caught in each macro on the final netlist | trial-9 sign-off (bench, gatesim) |
+| BIST march over 18 macros | 30,000 cycles | 2,570 cycles; a stuck bit caught in each macro on trial-9's final netlist | trial-9 sign-off (bench, gatesim) |
 | cells | limit 150,000 synthesized | 137,429 in synthesis | trial-9 sign-off (size) |
 | die area | at most 54,700 um2 | 54,699 um2 (core 290.142 x 181.44 um, fixed) | trial-9 sign-off (goals) |
-| Vt mix | SLVT at most 25% | 13.0% of the standard cells | trial-9, scripts/cell_mix.py |
-| utilization | 52% at the start | 51.7% routed | trial-9, scripts/cell_mix.py |
-| scan | 16 chains of at most 1,000 flops | 16 chains, 14,543 scan flops, at most 909 a chain, every one on a chain | trial-9, scripts/scan_chains.py |
-| scan shift through every chain | pass | SCAN PASS on 6_final.v | trial-9, scripts/scan_shift.sh |
-| clock insertion with 5% OCV, clk / clk_axi | 350 ps / 420 ps | 324.8 / 301.8 ps at SS, 239.7 / 210.1 ps at FF (extracted) | trial-9, flow/scripts/clock_report.tcl |
-| clock skew | 80 ps | 72.4 ps on clk at SS, 62.5 ps at FF; clk_axi 7.8 ps | trial-9, flow/scripts/clock_report.tcl |
-| clock slew at the registers | 60 ps | pass | trial-9 sign-off (clocks) |
-| setup and hold, all modes, SS and FF | no negative slack | **setup -68.8 ps at SS in func and bist (134 endpoints, TNS -1.87 ns)**; hold met, +5.1 ps at the worst | trial-9 sign-off (slack) |
-| slew, capacitance, port buffers | Liberty's limits, a buffer on every port | pass | trial-9 sign-off (electrical) |
+| Vt mix | SLVT at most 25% | 13.9% of the standard cells | trial-10, scripts/cell_mix.py |
+| utilization | 52% at the start | 51.7% routed | trial-10, scripts/cell_mix.py |
+| scan | 16 chains of at most 1,000 flops | 16 chains, 14,543 scan flops, at most 909 a chain, every one on a chain | trial-10, scripts/scan_chains.py |
+| scan shift through every chain | pass | SCAN PASS on 6_final.v | trial-10, scripts/scan_shift.sh |
+| clock insertion with 5% OCV, clk / clk_axi | 350 ps / 420 ps | 334.7 / 301.8 ps at SS, 247.0 / 210.1 ps at FF (extracted) | trial-10, flow/scripts/clock_report.tcl |
+| clock skew | 80 ps | **82.2 ps on clk at SS**, 69.8 ps at FF; clk_axi 7.8 ps | trial-10, flow/scripts/clock_report.tcl |
+| clock slew at the registers | 60 ps | pass | trial-10 sign-off (clocks) |
+| setup and hold, all modes, SS and FF | no negative slack | **setup -13.4 ps at SS in func and bist (5 endpoints, TNS -28.9 ps); hold -0.004 ps at FF in func, bist and shift (one scan input)** | trial-10 sign-off (slack) |
+| slew, capacitance, port buffers | Liberty's limits, a buffer on every port | pass | trial-10 sign-off (electrical) |
 | IR drop | 2% a rail | 1.39% VSS, 0.78% VDD at 134.3 mW | trial-9 sign-off (ir, power) |
-| routing, LVS | clean | pass | trial-9 sign-off |
-| DRC | clean | no marker in the deck's windows (114 of 570) | trial-9 sign-off (drc) |
+| routing, LVS | clean | pass (routing 6 of 6, LVS 7 of 7) | trial-10 sign-off |
+| DRC | clean | no marker in the deck's windows (114 of 570) | trial-10 sign-off (drc) |
 | RTL match and equivalence of the final netlist | proved | both pass | trial-9 sign-off (rtl, equiv) |
 | gate-level bench | pass | 20 of 20 | trial-9 sign-off (gatesim) |
-| hand-off views | rebuilt equal to committed; own checks pass | rebuilt passes (9 of 9) on trial-9's views; views-ports passes; **views-wrapper misses its hold tolerance at two AXI inputs by 0.1 and 0.5 ps** | trial-9 sign-off; trial-9, make views-check |
+| hand-off views | rebuilt equal to committed; own checks pass | rebuilt passes (9 of 9) on trial-9's views; on trial-10's views views-ports passes and **views-wrapper misses its hold tolerance at two AXI inputs by 0.1 and 0.4 ps** | trial-9 sign-off; trial-10, make views-check |
 
 ## Open items
 
 Every miss stands in signoff/pending with its figure, cause and the attempts made on it.
 
-- Setup misses by 68.8 ps at SS in func and bist, from lane 0's ``u_mac.real_product_q[2]`` through the 100-bit adder
-  to ``u_mac.real_accumulator[97]``: a placement buffer drives 32 fF of wire and an adder gate 26 fF at 117 ps of
-  slew. The ECO's repair read +20.6 ps at its own estimate and left the path as it was: it times every net that it
-  touches with the placement estimate, which reads about 41 ps more slack than the sign-off's parasitics on the
-  1,000 worst endpoints (design review U7). Attempts: the reciprocal unit's region and synthesis variants (trial-6,
-  -173.6 ps), the accumulate-mode decode registered a stage earlier (trial-7, -73.3 ps), an early clock for the
-  mode registers with larger repair margins (trial-8, -57.0 ps before the ECO), and the ECO with the placement
-  estimate (trial-9, -68.8 ps). The global-routing estimate on the routed database (``estimate_parasitics -global_routing``)
-  is within 8 ps of the sign-off's on the 100 worst endpoints. The ECO now repairs on it (flow/scripts/eco_timing.tcl,
-  committed after trial-9); on trial-8's base database its repair read -13.9 ps at that estimate, and its routing
-  was stopped in the first pass, so no routed or signed-off result of it exists yet (runs/trial-9/record.rst).
-- The committed views are trial-9's, written with the ECO of commit 2e14f39. The ECO changed after them, so a build
-  from this commit gives another database, whose views the rebuilt check will compare with these until they are
-  written again.
-- The views' wrapper check reads hold at s_axi_arvalid and s_axi_rready 15.1 and 15.5 ps lower through the Liberty
+- Setup misses by 13.4 ps at SS in func and bist on 5 endpoints, from lane 0's ``accumulate_mode[0]`` through the
+  base mux and the 100-bit adder to ``u_mac.real_accumulator[81]``, whose leaf clkbuf_leaf_112 is clocked 10 ps
+  before the mode register. The ECO's repair stalled at +1.5 ps at its global-routing estimate, about 15 ps above
+  the sign-off's parasitics on this path. Attempts: the reciprocal unit's region and synthesis variants (trial-6,
+  -173.6 ps), the accumulate-mode decode registered a stage earlier (trial-7, -73.3 ps), an early clock for the mode
+  registers with larger repair margins (trial-8, -57.0 ps before the ECO), the ECO with the placement estimate
+  (trial-9, -68.8 ps), and the ECO with the global-routing estimate, SLVT scan flops on failing paths and a delay
+  buffer on 12 early clock leaves (trial-10, -13.4 ps; design review U7 and U10).
+- Hold misses by 0.004 ps at FF in func, bist and shift at the scan input of lane 0's
+  ``u_mac.imag_accumulator[54]``, whose split clock leaf the ECO's skew step delayed; the ECO's hold repair read
+  +5.0 ps there.
+- Clock skew on clk reads 82.2 ps at SS against 80 (own clock report), up from 72.4 ps in trial-9: the skew step
+  delayed the split leaf clock_split_1, whose registers it read at 290.7 ps in its session and which are the latest
+  of the block at sign-off (334.7 ps).
+- For all three, the ECO was changed after trial-10 (commit cd67a16): the skew step goes up to the latest register
+  arrival and leaves the leaves split in its session alone, the hold margin is 10 ps, and a second routing attempt
+  after a DRT-1231 runs up to eleven passes. A probe of it, stopped before routing, read -9.4 ps of setup at its
+  estimate (trial-10: +1.5 ps), since the split leaf clock_split_0, whose registers capture at -45.5 ps, is then
+  no longer delayed. Reading the split leaves' arrival correctly in the ECO's session, so that they can be
+  delayed within the skew limit, is the next step (runs/trial-10/record.rst).
+- The committed views are trial-10's, written with the ECO of commit 6de6511; the sign-off's rebuilt check has not
+  run on them. The ECO changed after them, so a build from this commit gives another database, whose views the
+  rebuilt check will compare with these until they are written again.
+- The views' wrapper check reads hold at s_axi_arvalid and s_axi_rready 15.1 and 15.4 ps lower through the Liberty
   models than in the block, against a tolerance of 15 ps; the models are the pessimistic side. Setup through the
   models has no negative slack.
-- ``make signoff`` has not run from a clean checkout end to end in one command: trial-9 reused trial-8's base
-  database and ran the ECO, the routing repair, the views and the sign-off command one after the other.
-- No release has been made. The two-port SRAM draws 5.51 mW in its own view, 1.01 mW above the specified 4.5 mW,
-  and the IR analysis counts the view's figure.
+- The whole sign-off command did not run on trial-10's database, and ``make signoff`` has not run from a clean
+  checkout end to end in one command: trial-10 reused trial-8's base database. No release has been made.
+- The two-port SRAM draws 5.51 mW in its own view, 1.01 mW above the specified 4.5 mW, and the IR analysis counts the
+  view's figure.
 - Mutant 102 (a lane ignoring a reciprocal request two stages into its pipeline) changes only when results arrive,
   and no run checks timing cycle by cycle.
 - Accuracy (design review S1): 2.65 dB on a pool correlated to 0.999 at G/a = 2^14, up to 23 dB for collinear
@@ -121,8 +131,9 @@ and the project's own checks (`make signoff-scripts`): the scan chain trace and 
 every chain on the final netlist, insertion delay and skew at SS and FF with the SDC's OCV derates, the Vt mix and
 utilization, the floorplan check and the four-state simulation. Trial-8 took 3 hours 9 minutes from synthesis to the
 base GDS on 8 to 12 threads (detailed routing 94 minutes, up to 48.9 GB of memory: the machine needs swap beside
-47 GB); in trial-9 the ECO took 81 minutes on 12 threads (its detailed routing 55, up to 47.7 GB), the routing
-repair 74, the views' parasitics 19, the views 6 and the whole sign-off run 73 on 10 jobs. `make signoff-bad` shows
+47 GB); in trial-10 the ECO took 133 minutes on 8 threads (its detailed routing 103, in two attempts after a
+DRT-1231, up to 47.8 GB), the routing repair 71, the views' parasitics 16 and the views 6; the whole sign-off run
+took 73 minutes on 10 jobs in trial-9. `make signoff-bad` shows
 each own check failing on a damaged input, and `make views-bad` each check of the views. `make estimate-compare` compares
 the resizer's parasitic estimates with the sign-off's on the routed base database. `make ir-estimate` judges a power grid before routing.
 
