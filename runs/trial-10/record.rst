@@ -208,6 +208,11 @@ hold repair with the 10 ps margin inserted 442 buffers (27 in trial-10) and read
 -9.4 ps. So leaving the split leaves out costs setup at the estimate (-9.4 against +1.5 ps). Their arrival needs
 to be read correctly in the session, so that they can be delayed within the skew limit; that is not done yet.
 
+A short session on the same database (the ECO's script up to its leaf split, then ``report_net``) showed
+clock_split_net_1 with no wire capacitance (``Wire capacitance: 0.00``) right after the split, and its register
+``u_mac.imag_accumulator[59]`` at 320.4 ps; the skew step, after repair_design and the flop swap, read that leaf at
+290.7 ps. What changes the arrival in between was not found in the time left.
+
 Changes after this run
 ----------------------
 
