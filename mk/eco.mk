@@ -3,8 +3,9 @@
 # eco up to its GDS. It runs again when the content of the base database or of the ECO's scripts changes.
 ECO_BASE_RESULTS = $(WORK_HOME)/results/asap7/srp/base
 ECO_THREADS ?= 8
-# Hold at sign-off read 5 ps below the ECO's estimate in trial-10 (+5.0 ps repaired, -0.006 ps signed off at FF).
-ECO_HOLD_MARGIN ?= 10
+# Hold at sign-off read 5 ps below the first round's estimate in trial-10 (+5.0 ps repaired, -0.004 ps signed off at
+# FF); the second round (mk/eco2.mk) repairs it with the sign-off's parasitics.
+ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 35
 
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
@@ -14,7 +15,8 @@ ECO_STAMPS = $(WORK_HOME)/objects/asap7/srp/eco/stamps
 ECO_INPUTS = mk/eco.mk flow/scripts/eco_shift_hold.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_skew.tcl $(ECO_BASE_RESULTS)/6_final.odb
 ECO_LOGS = $(WORK_HOME)/logs/asap7/srp/eco
 ECO_STEP = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) \
-	ECO_PARASITICS=$(ECO_PARASITICS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(3)
+	ECO_PARASITICS=$(ECO_PARASITICS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_ROUND=1 $(3)
 
 .PHONY: eco eco-parasitics eco-copy eco-shift-hold eco-timing eco-final
 

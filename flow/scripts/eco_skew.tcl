@@ -3,13 +3,26 @@
 # launched, on a leaf at the earliest arrival of the tree, and sizing stalled 9 to 14 ps short on such paths. A
 # leaf whose registers capture a failing path, while the paths that they launch and their hold have room for one
 # more buffer, gets a buffer of the leaf driver's master between the driver and its loads. Only leaves that stay
-# at or below the latest register arrival are delayed, so the insertion delay and the skew do not grow by more than
-# the stage's error. In trial-10 a margin of 5 ps below the latest kept 16 of the 23 failing leaves, among them
-# clkbuf_leaf_112, whose real_accumulator[81] was then the worst endpoint at sign-off (-13.4 ps); clk skew had
-# 7.6 ps of room to its limit. Arrivals and slacks are the session's (both corners); the repairs that follow see
-# the new clock.
+# at least skew_guard below the latest register arrival are delayed, so the insertion delay and the skew do not
+# grow. Arrivals and slacks are the session's (both corners); the repairs that follow see the new clock.
+#
+# The first round runs on the base database, whose new and changed nets the session times with the global-routing
+# estimate. In trial-10 it delayed the leaf clock_split_1, split in the same session and read there at 290.7 ps;
+# with its delay buffer its registers read 334.7 ps at sign-off, 82.2 ps after the earliest register (limit 80).
+# A later round (ECO_ROUND above 1) runs on the routed result of the one before, with the sign-off's parasitics of
+# it, so that every clock net that it has not changed is timed as the sign-off times it. There:
+# - a delay buffer of an earlier round whose registers arrive later than skew_guard under the skew limit after the
+#   earliest register of clk is taken out again, its loads back on its driver's net;
+# - a leaf is delayed only while its arrival stays skew_guard under that limit, and once its buffer is in, a leaf
+#   that then reads over the limit less skew_recheck loses the buffer again;
+# - a leaf split in the same session is left alone, since its arrival comes from the estimate.
 set skew_stage 15
+set skew_guard 5
 set skew_launch_room 5
+set skew_round $::env(ECO_ROUND)
+# The sign-off's clock report limits clk skew to 80 ps at SS (flow/scripts/clock_report.tcl).
+set skew_limit 80
+set skew_recheck 2
 
 proc skew_pin {inst name} {
   foreach pin [get_pins -of_objects $inst] {
@@ -41,6 +54,88 @@ proc skew_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
   set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
   return [get_property $path arrival]
+}
+
+proc skew_clk_pins {} {
+  set axi [dict create]
+  foreach pin [all_registers -clock [get_clocks clk_axi] -clock_pins] {
+    dict set axi [get_full_name $pin] 1
+  }
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[dict exists $axi [get_full_name $pin]]} continue
+    if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] eq "NULL"} continue
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# The earliest and latest register of clk, as the sign-off's clock report counts them (macros and the registers of
+# clk_axi left out).
+proc skew_span {} {
+  set earliest 1e30
+  set latest 0.0
+  foreach pin [skew_clk_pins] {
+    set arrival [skew_arrival $pin]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return [list $earliest $latest]
+}
+
+# The latest register arrival under each clock driver.
+proc skew_by_driver {pins} {
+  set arrivals [dict create]
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set driver [skew_driver [$clock getNet]]
+    if {$driver eq ""} continue
+    set arrival [skew_arrival $pin]
+    set key [$driver getName]
+    if {![dict exists $arrivals $key] || [dict get $arrivals $key] < $arrival} {
+      dict set arrivals $key $arrival
+    }
+  }
+  return $arrivals
+}
+
+# Takes a delay buffer out: its loads go back to its driver's net.
+proc skew_remove {buffer} {
+  global block
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+set skew_ceiling 1e30
+if {$skew_round > 1} {
+  lassign [skew_span] earliest latest
+  set skew_ceiling [expr {$earliest + $skew_limit - $skew_guard}]
+  puts [format "eco_skew: clk registers from %.1f to %.1f ps, ceiling %.1f ps" $earliest $latest $skew_ceiling]
+  set removed 0
+  dict for {name arrival} [skew_by_driver [skew_clk_pins]] {
+    if {![string match *clock_delay_* $name] || $arrival <= $skew_ceiling} continue
+    puts [format "eco_skew: %s registers at %.1f ps, over the ceiling, removed" $name $arrival]
+    skew_remove [$block findInst $name]
+    incr removed
+  }
+  puts "eco_skew: $removed delay buffers of earlier rounds removed"
 }
 
 set leaves [dict create]
@@ -94,14 +189,11 @@ dict for {name figures} $leaves {
   if {$capture >= 0} continue
   set launch [skew_launch $name $clock_pins 100]
   set room [expr {$launch - $skew_stage >= max($capture + $skew_stage, $skew_launch_room)}]
-  set early [expr {$arrival + $skew_stage <= $latest}]
+  set early [expr {$arrival + $skew_stage <= min($latest - $skew_guard, $skew_ceiling)}]
   set held [expr {$hold - $skew_stage >= $::env(ECO_HOLD_MARGIN)}]
-  # A leaf that also clocks a macro or a clock gate would delay clocks whose paths were not read here. A leaf
-  # split in this session is left alone, since its arrival here is not the sign-off's: in trial-10 clock_split_1
-  # read 290.7 ps here, and with its delay buffer its registers read 334.7 ps at sign-off, the latest of the block
-  # (clk skew 82.2 ps against 80).
+  # A leaf that also clocks a macro or a clock gate would delay clocks whose paths were not read here.
   set driver [$block findInst $name]
-  set original [dict exists $original_cells $name]
+  set original [expr {$skew_round == 1 || [dict exists $original_cells $name]}]
   set leaf_net [[$driver findITerm Y] getNet]
   set registers_only 1
   foreach iterm [$leaf_net getITerms] {
@@ -116,11 +208,11 @@ dict for {name figures} $leaves {
     $name $capture $launch_text $hold $arrival $latest $verdict]
   if {$verdict ne "delayed"} continue
 
-  set buffer [odb::dbInst_create $block [$driver getMaster] clock_delay_$skew_index]
+  set buffer [odb::dbInst_create $block [$driver getMaster] ${eco_tag}clock_delay_$skew_index]
   lassign [$driver getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clock_delay_net_$skew_index]
+  set net [odb::dbNet_create $block ${eco_tag}clock_delay_net_$skew_index]
   $net setSigType CLOCK
   set rule [$leaf_net getNonDefaultRule]
   if {$rule ne "NULL"} {
@@ -137,6 +229,19 @@ dict for {name figures} $leaves {
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net
+  }
+  if {$skew_round > 1} {
+    set after 0.0
+    foreach pin $clock_pins {
+      set after [expr {max($after, [skew_arrival $pin])}]
+    }
+    if {$after > $skew_ceiling + $skew_guard - $skew_recheck} {
+      puts [format "eco_skew: %s reads %.1f ps with its buffer, over the limit less %d ps, buffer removed" \
+        $name $after $skew_recheck]
+      skew_remove $buffer
+      continue
+    }
+    puts [format "eco_skew: %s reads %.1f ps with its buffer" $name $after]
   }
   incr skew_index
 }

@@ -6,6 +6,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_SCRIPTS)/clock_wires.tcl
 set block [ord::get_db_block]
 
+# ROUNDS
+# The first round repairs the base database; a later one (ECO_ROUND) repairs the routed result of the round before,
+# with the sign-off's parasitics of that result. Cells and nets that a later round adds carry its tag in their names.
+set eco_round $::env(ECO_ROUND)
+set eco_tag [expr {$eco_round == 1 ? "" : "eco${eco_round}_"}]
+
 # The flow's excluded cells hold here too. Without them, repair_design buffered long wires with HB1xp67 delay cells.
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -83,7 +89,7 @@ foreach line [split [read $file] \n] {
   lassign $line name count
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
-      -buffer_name shift_hold_$shift_buffers -net_name shift_hold_net_$shift_buffers
+      -buffer_name ${eco_tag}shift_hold_$shift_buffers -net_name ${eco_tag}shift_hold_net_$shift_buffers
     incr shift_buffers
   }
 }
@@ -174,10 +180,10 @@ foreach name $leaf_drivers {
     incr sum_y $y
   }
   set count [llength $moved]
-  set buffer [odb::dbInst_create $block [$driver getMaster] clock_split_$split_index]
+  set buffer [odb::dbInst_create $block [$driver getMaster] ${eco_tag}clock_split_$split_index]
   $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clock_split_net_$split_index]
+  set net [odb::dbNet_create $block ${eco_tag}clock_split_net_$split_index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
@@ -185,7 +191,7 @@ foreach name $leaf_drivers {
     $iterm disconnect
     $iterm connect $net
   }
-  puts "eco_timing: $count of [llength $registers] registers of $name ([[$driver getMaster] getName]) to clock_split_$split_index"
+  puts "eco_timing: $count of [llength $registers] registers of $name ([[$driver getMaster] getName]) to ${eco_tag}clock_split_$split_index"
   incr split_index
 }
 global_connect
@@ -321,15 +327,17 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -or_seed $:
 
 # A pin of an untouched net can lose its access point (DRT-1231). Those nets' wires are destroyed too and the
 # router runs again. After such an error the router may not converge in the same session (trial-7: 64 iterations
-# at 1,923 violations without a change), so a second or third attempt stops after eleven passes, and the routing
-# repair stage (flow/scripts/eco_route.tcl) finishes the database in a session of its own. In trial-10 the second
+# at 1,923 violations without a change), so a second or third attempt stops early, and the routing repair stage
+# (flow/scripts/eco_route.tcl) finishes the database in a session of its own. In trial-10 (first round) the second
 # attempt went from 12,453 to 522 violations in its four passes, the last two taking 4 and 2 minutes, while the
-# routing repair's session spends about 30 minutes on each of its first passes over the whole block.
+# routing repair's session spent 71 minutes. The first round keeps the four passes with which trial-10 was routed; a
+# later round gets eleven.
+set retry_end_iter [expr {$eco_round == 1 ? 3 : 10}]
 set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
   set attempt_args $route_args
   if {$attempt > 1} {
-    lappend attempt_args -droute_end_iter 10
+    lappend attempt_args -droute_end_iter $retry_end_iter
   }
   if {![catch {detailed_route {*}$attempt_args} message]} break
   if {![string match *DRT-1231* $message] || $attempt == 3} {
