@@ -33,7 +33,16 @@ source $::env(FLOW_SCRIPTS)/global_route.tcl
 remove_fillers
 check_placement
 global_route -congestion_iterations 30 -verbose
-estimate_parasitics -global_routing
+# A later round starts from a database that the first round's router finished, on which the routes that the
+# resizer's global-routing estimate reads did not reach every pin of some nets (trial-11's first attempt stopped in
+# repair_design with RSZ-0074 on a net of a first-round buffer, after EST-0026 on nine other nets). It estimates the
+# nets that it changes from their placement (clock wires on M5, clock_wires.tcl); every other net keeps the
+# sign-off's parasitics read below.
+if {$eco_round == 1} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
 
