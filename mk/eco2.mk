@@ -8,7 +8,8 @@
 # that leaf's registers were the latest of the block at sign-off (334.7 ps, clk skew 82.2 ps against 80). In the
 # second round every net that it does not change is timed with the sign-off's own parasitics, so its margins cover
 # only the estimate of the nets that it changes.
-ECO2_BASE_RESULTS = $(ECO_ROUTE_RESULTS)
+# Named here, since make reads this file before mk/eco_route.mk.
+ECO2_BASE_RESULTS = $(WORK_HOME)/results/asap7/srp/eco_route
 ECO2_SETUP_MARGIN ?= 15
 ECO2_HOLD_MARGIN ?= 5
 
@@ -27,7 +28,7 @@ ECO2_STEP = $(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_
 
 eco2: $(ECO2_RESULTS)/6_final.gds
 
-$(ECO2_STAMPS)/eco2: $(ECO_ROUTE_RESULTS)/6_final.gds FORCE
+$(ECO2_STAMPS)/eco2: $(ECO2_BASE_RESULTS)/6_final.gds FORCE
 	@mkdir -p $(ECO2_STAMPS)
 	@sha256sum $(ECO2_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
