@@ -13,8 +13,10 @@
 # it, so that every clock net that it has not changed is timed as the sign-off times it. There:
 # - a delay buffer of an earlier round whose registers arrive later than skew_guard under the skew limit after the
 #   earliest register of clk is taken out again, its loads back on its driver's net;
-# - a leaf is delayed only while its arrival stays skew_guard under that limit, and once its buffer is in, a leaf
-#   that then reads over the limit less skew_recheck loses the buffer again;
+# - a leaf is delayed while its arrival stays skew_guard under that limit, also above the latest register (the first
+#   round's rule kept clkbuf_leaf_112, the capture of trial-10's worst endpoint, 1.1 ps above its bar in trial-11's
+#   first attempt), and once its buffer is in, a leaf that then reads over the limit less skew_recheck loses the
+#   buffer again;
 # - a leaf split in the same session is left alone, since its arrival comes from the estimate.
 set skew_stage 15
 set skew_guard 5
@@ -189,7 +191,11 @@ dict for {name figures} $leaves {
   if {$capture >= 0} continue
   set launch [skew_launch $name $clock_pins 100]
   set room [expr {$launch - $skew_stage >= max($capture + $skew_stage, $skew_launch_room)}]
-  set early [expr {$arrival + $skew_stage <= min($latest - $skew_guard, $skew_ceiling)}]
+  if {$skew_round == 1} {
+    set early [expr {$arrival + $skew_stage <= $latest - $skew_guard}]
+  } else {
+    set early [expr {$arrival + $skew_stage <= $skew_ceiling}]
+  }
   set held [expr {$hold - $skew_stage >= $::env(ECO_HOLD_MARGIN)}]
   # A leaf that also clocks a macro or a clock gate would delay clocks whose paths were not read here.
   set driver [$block findInst $name]

@@ -250,6 +250,11 @@ set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_placement_padding -global -left $pad -right $pad
 set locked {}
 set changed_cells {}
+# The macros and tap cells are LOCKED in the database and never move. The first round counts LOCKED cells as changed,
+# so that it reroutes every net of the 18 macros (trial-11's first attempt of the second round, which did the same,
+# rerouted 2,061 nets for 11 new cells and 2 pin swaps); it keeps that, since trial-10's database was made so. A
+# later round leaves them and their nets alone.
+set fixed_status [expr {$eco_round == 1 ? {FIRM FIXED COVER} : {FIRM FIXED COVER LOCKED}}]
 set flavour_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -266,7 +271,7 @@ foreach inst [$block getInsts] {
     if {$original_master ne $master} {
       incr flavour_swaps
     }
-  } elseif {[$inst getPlacementStatus] ni {FIRM FIXED COVER}} {
+  } elseif {[$inst getPlacementStatus] ni $fixed_status} {
     lappend changed_cells $name
   }
 }
