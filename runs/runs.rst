@@ -159,3 +159,27 @@ fast corner; overflow is global routing's; area is the standard-cell area in um2
      - not run (the base's global routes)
      - 0 after the routing repair; signoff drc finds no marker in its windows, routing passes
      - 18,099 (135,878 cells), utilization 51.7%
+   * - trial-11
+     - trial-10's database (variant eco_route); the second ECO round ``make eco2`` and ``make eco2-route`` with the
+       scripts of commit 1bafbf1 (sign-off's parasitics, placement estimate for changed nets, skew ceiling), views
+       (runs/trial-11/record.rst)
+     - GDS of the variant eco2_route and whole sign-off run on it: SIGNOFF OPEN, 28 passed, slack open; own checks
+       6 of 7 (the clock report's only miss was the pending row of a skew that now passes, 75.8 ps)
+     - -0.0007 at sign-off (SS, func and bist, one endpoint); the round's estimate read +0.0154
+     - -0.0007 at sign-off (1 endpoint)
+     - -0.0003 at FF in func, bist and shift (one scan input)
+     - not run (the first round's global routes)
+     - 0 (the round's own router, four passes); signoff drc finds no marker in its windows, routing passes
+     - 18,100, utilization 51.7%
+   * - trial-12
+     - trial-11's database (variant eco2_route); the Vt stage ``make eco-vt-run`` of commit 4f97bfa (two capture
+       leaves' delay buffers and one launch flop to RVT, judged with the sign-off's parasitics), views
+       (runs/trial-12/record.rst)
+     - GDS of the variant eco_vt and whole sign-off run on it (``--record``): **SIGNOFF PASS**, 29 passed; own
+       checks 7 of 7
+     - +0.0072 at sign-off (SS, func and bist); the stage's session read +0.0072
+     - 0
+     - +0.0021 at FF (func, bist and shift)
+     - not run (no wire changed)
+     - 0 (no wire changed); signoff drc finds no marker in its windows, routing passes
+     - 18,100, utilization 51.7%

@@ -3,11 +3,11 @@ Trial 10: the ECO with the global-routing estimate, SLVT flops and useful skew
 
 Trial-10 ran the ECO (``make eco-copy``, ``make eco-timing`` and ``make eco-final``, the steps of ``make eco`` but its
 extraction and shift-mode session, whose inputs were unchanged) and the routing repair (``make eco-route``) on
-trial-8's routed base database once more, with the ECO of commit 6de6511, wrote the views of the result, and
-ran the own checks and part of the sign-off command's checks on it. The base database, its extraction and the
-shift-mode list are trial-8's (sources of commit edd2166, runs/trial-8/record.rst), since their inputs did not
-change. Threads: 8 for the ECO and the routing repair, 2 for each of six view sessions; the sign-off runs used 3
-and 6 jobs.
+trial-8's routed base database once more, with the ECO of commit 6de6511, wrote the views of the result, and ran the
+own checks and part of the sign-off command's checks on it. The base database, its extraction and the shift-mode list
+are trial-8's (sources of commit edd2166, runs/trial-8/record.rst), since their inputs did not change. Threads: 12 for
+the ECO and the routing repair (the count in their logs; an earlier version of this record said 8), 2 for each of six
+view sessions; the sign-off runs used 3 and 6 jobs.
 
 Changes in the ECO
 ------------------
