@@ -225,7 +225,8 @@ Where the covering test does not exist yet, the row says so.
      - The ECO's repair read +4.5 ps of setup slack after its changes, and the sign-off found -73.3 ps on the same
        path, where an adder net of 31 fF was left unbuffered (trial-7).
      - high
-     - Open. The ECO's timing of the nets that it changes is not the sign-off's. Unchanged nets keep the read
+     - Closed for trial-12's database, open for the estimate (see the end of this cell). The ECO's timing of the
+       nets that it changes is not the sign-off's. Unchanged nets keep the read
        parasitics (a probe on the flow's small example block: with the extracted parasitics read back scaled eight
        times, the worst slack did not move through ``global_route -start_incremental`` and ``repair_design``).
        Trial-8's ECO log showed the changed nets timed with wire load models (EST-0027), which add no wire in this
@@ -240,9 +241,18 @@ Where the covering test does not exist yet, the row says so.
        The ECO now repairs on that estimate (flow/scripts/eco_timing.tcl, commit eff157a). In trial-10 its repair
        read +1.5 ps of setup and +5.0 ps of hold, and the sign-off's parasitics of the routed result read -13.4 ps
        and -0.006 ps, so the gap fell from 89 ps (trial-9) to about 15 ps on setup; the hold margin is raised to
-       10 ps for the 5 ps that hold lost (row U10).
+       10 ps for the 5 ps that hold lost (row U10). The first round keeps a 5 ps hold margin, as in trial-10, and a
+       second round (mk/eco2.mk, trial-11) repairs the routed result with the sign-off's parasitics of it; there the
+       global-routing estimate found routes that miss pins (RSZ-0074), and the placement estimate of the nets that
+       it touched read two pin swaps as 8 to 11 ps of gain, while the sign-off found -0.71 ps of setup and -0.29 ps
+       of hold. Closed for the signed-off database by the Vt stage (mk/eco_vt.mk, trial-12), which changes only Vt
+       flavours, so that no wire changes and every change is judged with the sign-off's own parasitics: its session
+       read +7.2 ps of setup and +2.1 ps of hold, and the sign-off read the same. The estimate itself is no closer
+       than before; the stage's reach is what flavours can give.
      - Trial-9's ECO log, its sign-off on the variants eco and eco_route, and the comparison of the estimates on
-       trial-8's base database (runs/trial-9/record.rst); trial-10's ECO log and sign-off (runs/trial-10/record.rst).
+       trial-8's base database (runs/trial-9/record.rst); trial-10's ECO log and sign-off (runs/trial-10/record.rst);
+       trial-11's round and sign-off, trial-12's stage and sign-off (runs/trial-11/record.rst,
+       runs/trial-12/record.rst).
    * - U8
      - The clock trunk's non-default rule doubles the M5 width, an even multiple of the minimum, which M5.W.3 forbids:
        two markers next to the trunk buffer clock_trunk_1 (trial-7).
@@ -269,7 +279,8 @@ Where the covering test does not exist yet, the row says so.
        of the tree, and launched by an LVT scan flop, which the resizer never swaps since scan flops are excluded
        cells.
      - high
-     - Open. The ECO gives every SDFHx1 that launches or captures a path under its setup margin the SLVT flavour
+     - Closed for trial-12's database (see the end of this cell). The ECO gives every SDFHx1 that launches or
+       captures a path under its setup margin the SLVT flavour
        (914 flops in trial-10), and delays by one buffer each leaf whose registers capture a failing path while the
        paths that it launches to other leaves, its hold and the latest register arrival leave room
        (flow/scripts/eco_skew.tcl, 12 leaves in trial-10). Trial-10's repair then started at -41.6 ps instead of
@@ -281,5 +292,13 @@ Where the covering test does not exist yet, the row says so.
        block at sign-off (334.7 ps, clk skew 82.2 ps against 80), so split leaves are now left alone. A probe of
        these changes (commit cd67a16), stopped before routing, read -9.4 ps at its estimate, since clock_split_0,
        whose registers capture at -45.5 ps, then keeps its clock: the split leaves' arrival must be read correctly
-       in the ECO's session before they can be delayed.
-     - Trial-10's ECO log and sign-off (runs/trial-10/record.rst).
+       in the ECO's session before they can be delayed. That change was undone: the first round is again the one
+       that made trial-10's database, and a second round on its routed result (trial-11) reads every clock net that
+       it does not change with the sign-off's parasitics. It took out the two delay buffers whose registers arrived
+       within 5 ps of the skew limit after the earliest register (clk skew 82.2 to 75.8 ps at SS) and delayed
+       clkbuf_leaf_112 and clkbuf_leaf_113 (setup -13.4 to -0.71 ps at sign-off). The Vt stage (trial-12) then moved
+       two capture leaves' delay buffers to RVT and one launch flop to RVT: the whole sign-off on its database
+       passes slack (setup +7.2 ps at SS, hold +2.1 ps at FF). Closed for that database; open until a build from a
+       clean checkout signs off the same way.
+     - Trial-10's ECO log and sign-off (runs/trial-10/record.rst); trial-11 and trial-12 (runs/trial-11/record.rst,
+       runs/trial-12/record.rst).

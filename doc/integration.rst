@@ -6,10 +6,10 @@ views below. Ports, registers and protocols are in the interface
 specification (doc/interface.rst), and clocks, resets, test and floorplan in the specification (doc/plan.rst). These
 notes cover what the SoC needs beyond them to place, clock, reset, power and test the block.
 
-The block is not signed off yet (see Open items). The clock and scan figures and the views come from run trial-10
-(runs/trial-10/record.rst, the variant eco_route), the power and IR figures from run trial-9
-(runs/trial-9/record.rst, an earlier ECO of the same base database), and the other figures from run trial-6
-(runs/trial-6/record.rst) unless another run is named.
+The database of run trial-12 (runs/trial-12/record.rst, the variant eco_vt) is signed off: the whole sign-off
+command ended SIGNOFF PASS on it. Its clock, scan, power and IR figures and the views come from that run, and the
+other figures from run trial-6 (runs/trial-6/record.rst) unless another run is named. No release has been made yet
+(see Open items).
 
 Placement and pins
 ------------------
@@ -56,9 +56,9 @@ the clock to the middle of the block, where the tree starts.
 
 For clock balancing, the SoC treats the ``clk`` pin as a sink with the block's insertion delay. The Liberty models
 give it as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, without OCV and without the SoC's driver.
-With the 5% OCV derate the registers' clock arrives within these bounds (trial-10, flow/scripts/clock_report.tcl on
-the routed eco_route database with its extracted parasitics; at SS the spread on clk is 82.2 ps, over its 80 ps
-target, see Open items):
+With the 5% OCV derate the registers' clock arrives within these bounds (trial-12, flow/scripts/clock_report.tcl on
+the routed eco_vt database with its extracted parasitics; the spread on clk is 75.8 ps at SS and 63.4 ps at FF,
+against 80):
 
 .. list-table::
    :header-rows: 1
@@ -67,11 +67,11 @@ target, see Open items):
      - clk, earliest / latest register
      - clk_axi, earliest / latest register
    * - SS, 0.63 V, 100 C
-     - 252.4 / 334.7 ps
+     - 252.4 / 328.2 ps
      - 294.0 / 301.8 ps
    * - FF
-     - 177.2 / 247.0 ps
-     - 202.2 / 210.1 ps
+     - 177.2 / 240.6 ps
+     - 202.1 / 210.1 ps
 
 The insertion to the register that the port budgets count from is written by the views' build into
 build/views/objects/constraints_MODE.facts (``reference`` lines) at SS.
@@ -164,7 +164,7 @@ With ``bist_mode`` high, a rising edge of ``bist_start`` (registered) starts one
 parallel, with solid backgrounds of zeros and ones. ``bist_done`` rises at the end, and ``bist_fail`` with it if any
 compare failed. Both are sticky until the next start and also read as STATUS[1] and STATUS[2]. BIST_MAP (0x0060)
 gives the failing macros of the last march: bits 0 to 7 the Gram banks, 8 to 15 the inverse macros, 16 the rate
-table and 17 the results macro. A march takes 2,570 ``clk`` cycles (testbench run ``bist``, trial-9 sign-off), against a limit
+table and 17 the results macro. A march takes 2,570 ``clk`` cycles (testbench run ``bist``, trial-12 sign-off), against a limit
 of 30,000.
 
 BIST overwrites every macro. After a march the SoC writes the rate table and every Gram set again before the next
@@ -173,7 +173,7 @@ search, and the ranked results read zero or stale data until then.
 Scan
 ----
 
-The block has 16 chains, ``scan_in[i]`` to ``scan_out[i]``. They hold 14,543 scan flops, at most 909 each (trial-10),
+The block has 16 chains, ``scan_in[i]`` to ``scan_out[i]``. They hold 14,543 scan flops, at most 909 each (trial-12),
 stitched in placement order after global placement. Every chain inverts, because SDFHx1 has only QN. The order of the
 flops in each chain is the one that ``make signoff-scan-chains`` reports from the routed database. Shift runs at
 100 MHz with ``test_mode`` and ``scan_en`` high, and the tester drives and strobes every pin on ``clk`` with 2 ns on
@@ -188,7 +188,7 @@ north to south. The block's grid has rails on M1 and M2, a mesh on M5 and M6, an
 The block's IR analysis assumed that the SoC grid above has east-west straps 50 um apart for each rail, VDD and VSS
 alternating 25 um apart, each joined to every M9 strap of its net where they cross. That gives 212 feed points on
 ``VDD`` and 162 on ``VSS``, listed in the sign-off configuration ([power] sources). Static drop reached 1.39% on
-``VSS`` and 0.78% on ``VDD`` against 2%, with the block drawing 134.3 mW on the testbench's workload run (trial-9
+``VSS`` and 0.78% on ``VDD`` against 2%, with the block drawing 134.6 mW on the testbench's workload run (trial-12
 sign-off, ir and power). The analysis takes the straps at the offsets in the sign-off configuration, which leave no
 part of the block more than 42 um from a feed row of each rail. The SoC's own drop adds to the block's, so the 2% is shared between the
 levels.
@@ -299,13 +299,11 @@ Checks of the views
 Open items
 ----------
 
-- The block is not signed off. Trial-10's database (the variant eco_route, from which the views come) misses setup
-  by 13.4 ps at SS in func and bist in lane 0's multiply-accumulate, on 5 endpoints, and hold by 0.004 ps at FF at
-  one scan input; its clk skew at SS is 82.2 ps against 80. Parasitics, electrical rules, clocks and LVS pass on it;
-  the whole sign-off did not run on it (runs/trial-10/record.rst). The views are written again from the release
-  database, and their port timing can change with it.
-- ``make views-check`` fails in the wrapper check on trial-10's views: setup with derates has no negative slack in func
-  and bist, but hold at ``s_axi_arvalid`` and ``s_axi_rready`` reads 15.1 and 15.4 ps less slack through the model
-  than in the block, against a tolerance of 15 ps (the model is the pessimistic side). On trial-5's views, setup at
-  six scan inputs read 15 to 38 ps better through the model, most likely the slew of the port driver at the
+- The block is signed off on trial-12's database, which was built in steps over several sessions; ``make signoff``
+  has not run from a clean checkout end to end, and no release has been made. The views are written again from the
+  release database, and their port timing can change with it.
+- ``make views-check`` fails in the wrapper check on trial-12's views: setup with derates has no negative slack in func
+  and bist, but hold at ``s_axi_arvalid`` and ``s_axi_rready`` reads 15.2 and 15.5 ps less slack through the model
+  than in the block (125.8 against 141.0 ps, 82.8 against 98.3 ps), against a tolerance of 15 ps; the model is the
+  pessimistic side. On trial-5's views, setup at six scan inputs read 15 to 38 ps better through the model, most likely the slew of the port driver at the
   first gate that the scalar arcs leave out.
