@@ -282,6 +282,14 @@ What the models leave out:
 - Paths that start and end outside the block. There are none, because every input is registered and every output
   comes from a register, so the models hold no combinational arc.
 - The two-cycle AXI4-Lite paths and the bound on the resets. The SoC's SDC states them (see Clock and Resets).
+- The block's credit for clock reconvergence pessimism (CRPR). The block's own port timing counts each budget from a
+  reference register inside it, whose clock path shares the trunk with the registers behind the port, and for the
+  AXI4-Lite ports the divider's gate and the clk_axi tree too; the block's timing takes the early and late spread of
+  that common part back. A model has no such register, and at the SoC the master's register shares no clock path
+  inside the block, so the model reads those ports up to the credit more pessimistic than the block. On trial-12's
+  views (make views-wrapper) the credit is 12.9 ps at the AXI4-Lite ports (hold at
+  ``s_axi_arvalid``: 141.0 ps in the block, 128.1 ps without the credit, 125.8 ps through the model), and 0 ps at
+  the ports on clk that the check compares.
 
 Checks of the views
 -------------------
@@ -294,7 +302,11 @@ Checks of the views
 - ``views-wrapper``: a wrapper (tests/cases/views_wrapper) instantiates the block from its Liberty model, with the
   ports driven and loaded as above and the budgets counted from the block's reference register. It is timed in
   OpenSTA at SS in func and bist. Without derates, each port's worst setup and hold slack through the model must lie
-  within 15 ps of the block's own with its parasitics, and with the 5% derates the wrapper must have no negative slack.
+  within 15 ps of the block's own with its parasitics: at most 15 ps above the block's slack, and at most 15 ps below
+  the block's slack without the CRPR credit, which the block's session measures for each port by timing it once more
+  with the removal off. With the 5% derates the wrapper must have no negative slack. The damaged copy makes one input
+  need 500 ps more setup (the model pessimistic) and one AXI4-Lite input 100 ps less hold (the model optimistic),
+  and the check fails on both.
 
 Open items
 ----------
@@ -302,8 +314,10 @@ Open items
 - The block is signed off on trial-12's database, which was built in steps over several sessions; ``make signoff``
   has not run from a clean checkout end to end, and no release has been made. The views are written again from the
   release database, and their port timing can change with it.
-- ``make views-check`` fails in the wrapper check on trial-12's views: setup with derates has no negative slack in func
-  and bist, but hold at ``s_axi_arvalid`` and ``s_axi_rready`` reads 15.2 and 15.5 ps less slack through the model
-  than in the block (125.8 against 141.0 ps, 82.8 against 98.3 ps), against a tolerance of 15 ps; the model is the
-  pessimistic side. On trial-5's views, setup at six scan inputs read 15 to 38 ps better through the model, most likely the slew of the port driver at the
-  first gate that the scalar arcs leave out.
+- Trial-12's views pass ``make views-check``: in the wrapper check, 519 port slacks compared in func and in bist, the
+  largest difference -12.9 ps (setup at ``scan_out[1]``), and with derates the worst setup 53.8 ps and the worst hold
+  45.3 ps. Before the comparison allowed for the CRPR credit, hold at ``s_axi_arvalid`` and ``s_axi_rready`` read
+  15.2 and 15.5 ps below the block's own (125.8 against 141.0 ps, 82.8 against 98.3 ps), over the tolerance; the
+  block's slack without the credit is 128.1 and 85.4 ps. On trial-5's views, setup at six scan inputs read 15 to 38
+  ps better through the model, most likely the slew of the port driver at the first gate that the scalar arcs leave
+  out.

@@ -172,3 +172,4 @@ views-wrapper-bad: $(VIEWS_SMALL) $(VIEWS_OBJECTS)/constraints_func.facts
 		--report $(VIEWS_BAD)/wrapper_func.rpt
 	grep -q "FAIL max slack of sch_cmd_data\[5\]" $(VIEWS_BAD)/wrapper_func.rpt
 	grep -q "FAIL max slack .* at sch_cmd_data\[5\] in the wrapper with derates" $(VIEWS_BAD)/wrapper_func.rpt
+	grep -q "FAIL min slack of s_axi_arvalid: .* through the model, .* in the block (.* without CRPR)" $(VIEWS_BAD)/wrapper_func.rpt

@@ -214,12 +214,18 @@ def check_ports():
 
 # WRAPPER AGAINST THE BLOCK
 # Each port's worst setup and hold slack through the model must lie within the tolerance of the block's own, both
-# without derates, since the model carries none. The wrapper with the mode's derates must have no negative slack.
+# without derates, since the model carries none. The block's budgets count from a reference register inside it, and
+# its timing removes the early and late spread on the clock path that this register shares with the registers behind
+# the ports (clock reconvergence pessimism removal, CRPR). The model has no such register and can't take that credit,
+# so the model may be more pessimistic than the block by the port's own credit, which the block's session measures
+# by timing the port once more without the removal ('uncredited'): the model may read at most the tolerance more than
+# the block's own slack, and at most the tolerance less than the block's slack without the credit. The wrapper with
+# the mode's derates must have no negative slack.
 def facts(path):
     found = {}
     for line in open(path):
         words = line.split()
-        if len(words) == 4 and words[0] in ("derated", "nominal"):
+        if len(words) == 4 and words[0] in ("derated", "nominal", "uncredited"):
             found[tuple(words[:3])] = float(words[3])
     if not found:
         sys.exit(f"check_views: no port slack in {path}")
@@ -251,6 +257,7 @@ def check_wrapper():
 
     compared = 0
     worst = (0.0, None)
+    credits = []
     for key, slack in sorted(block.items()):
         label, side, port = key
         if label != "nominal" or (side == "min" and port in outputs):
@@ -258,16 +265,31 @@ def check_wrapper():
         if key not in model:
             verdict.fail(f"{side} slack of {port} is {slack:.1f} ps in the block and has no path through the model")
             continue
-        difference = model[key] - slack
+        uncredited = block.get(("uncredited", side, port))
+        if uncredited is None:
+            verdict.fail(f"{side} slack of {port} has no figure without CRPR in the block's facts")
+            continue
+        credit = slack - uncredited
+        if credit < -0.05:
+            verdict.fail(f"{side} slack of {port} is {-credit:.1f} ps higher without CRPR than with it in the block")
+            continue
+        credits.append((credit, f"{side} {port}"))
         compared += 1
+        # Above the block's own slack the model is optimistic; below the slack without the credit it is pessimistic
+        # beyond what it leaves out. In between, the difference counts as zero.
+        difference = min(0.0, model[key] - uncredited) + max(0.0, model[key] - slack)
         if abs(difference) > abs(worst[0]):
             worst = (difference, f"{side} {port}")
         if abs(difference) > args.tolerance_ps:
-            verdict.fail(f"{side} slack of {port}: {model[key]:.1f} ps through the model, {slack:.1f} ps in the block")
+            verdict.fail(f"{side} slack of {port}: {model[key]:.1f} ps through the model, {slack:.1f} ps in the block "
+                         f"({uncredited:.1f} ps without CRPR)")
     for key in sorted(set(model) - set(block)):
         if key[0] == "nominal" and not (key[1] == "min" and key[2] in outputs):
             verdict.fail(f"{key[1]} slack of {key[2]} is {model[key]:.1f} ps through the model and untimed in the block")
     verdict.check(compared > 0, f"{compared} port slacks compared, largest difference {worst[0]:+.1f} ps ({worst[1]})")
+    if credits:
+        verdict.notes.append(f"CRPR credit in the block, which the model leaves out: {min(credits)[0]:.1f} to "
+                             f"{max(credits)[0]:.1f} ps ({max(credits)[1]})")
     shifts = [(model[key] - slack, key[1], key[2]) for key, slack in block.items() if key[0] == "derated" and key in model]
     if shifts:
         low, high = min(shifts), max(shifts)

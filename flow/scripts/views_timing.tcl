@@ -53,11 +53,18 @@ proc port_slacks {facts label} {
   }
 }
 
+# The budgets count from a reference register whose clock path shares the trunk with the registers behind the ports
+# (for clk_axi, the divider's gate and its tree too), and the block's timing removes the early and late spread on that
+# common part (clock reconvergence pessimism removal). A model has no reference register inside, so the same slack is
+# written once more without that removal, for the wrapper check to compare the model with.
 if {$task eq "constraints"} {
   write_sdc -no_timestamp $::env(VIEWS_SDC_OUT)
   port_slacks $facts derated
   unset_timing_derate
   port_slacks $facts nominal
+  set ::sta_crpr_enabled 0
+  port_slacks $facts uncredited
+  set ::sta_crpr_enabled 1
 }
 
 # TIMING MODEL

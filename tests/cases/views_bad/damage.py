@@ -27,15 +27,21 @@ damage("srp_top.lef", [
 ])
 
 # LIBERTY
-# gram_index loses its top bit in one copy, and sch_cmd_data[5] needs 400 ps more setup than the block in another.
+# gram_index loses its top bit in one copy. In another, sch_cmd_data[5] needs 500 ps more setup than the block (the
+# model pessimistic), and s_axi_arvalid 100 ps less hold (the model optimistic, on a port that the block times with
+# CRPR credit).
 damage("srp_top_func_SS.lib", [
     (r'(type \("gram_index"\) \{[^}]*?bit_width : )16;(\s*bit_from : )15;', r"\g<1>15;\g<2>14;", 0),
 ])
 damage("srp_top_func_SS.lib", [
     (r'(pin\("sch_cmd_data\[5\]"\) \{.*?timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-\d.]+)',
-     lambda match: f"{match.group(1)}{float(match.group(2)) + 400:.5f}", re.S),
+     lambda match: f"{match.group(1)}{float(match.group(2)) + 500:.5f}", re.S),
     (r'(pin\("sch_cmd_data\[5\]"\) \{.*?timing_type : setup_rising;.*?fall_constraint\(scalar\) \{\s*values\(")([-\d.]+)',
-     lambda match: f"{match.group(1)}{float(match.group(2)) + 400:.5f}", re.S),
+     lambda match: f"{match.group(1)}{float(match.group(2)) + 500:.5f}", re.S),
+    (r'(pin\("s_axi_arvalid"\) \{.*?timing_type : hold_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-\d.]+)',
+     lambda match: f"{match.group(1)}{float(match.group(2)) - 100:.5f}", re.S),
+    (r'(pin\("s_axi_arvalid"\) \{.*?timing_type : hold_rising;.*?fall_constraint\(scalar\) \{\s*values\(")([-\d.]+)',
+     lambda match: f"{match.group(1)}{float(match.group(2)) - 100:.5f}", re.S),
 ], output="srp_top_func_SS_setup.lib")
 
 # PIN ORDER
@@ -44,4 +50,4 @@ damage("srp_top.pins", [
     (r"^west\s+([\d.]+)(\s+\S+\s+gram_valid)$", lambda match: f"west  {float(match.group(1)) + 1:9.3f}{match.group(2)}", re.M),
     (r"^west(\s+[\d.]+\s+\S+\s+clk)$", r"east\1", re.M),
 ])
-print(f"damage: five faults written to {args.output}")
+print(f"damage: six faults written to {args.output}")
