@@ -63,7 +63,8 @@ a row names another run.
 
 ## Open items
 
-Every miss stands in signoff/pending with its figure, cause and the attempts made on it.
+The pending list (signoff/pending) is empty: no check of the sign-off or of the project fails on trial-12's database
+and views. What stays open is the run from a clean checkout and the release, and the weaknesses below.
 
 - ``make signoff`` has not run from a clean checkout in one go. Trial-12's database was built over four sessions
   (trial-8's base, trial-10's first ECO round, trial-11's second round, trial-12's Vt stage), each step by the
