@@ -106,6 +106,13 @@ through the model, 141.0 ps in the block) and s_axi_rready (82.8 against 98.3 ps
 through the models with derates has no negative slack. A probe on trial-10's database showed its func SS model
 unchanged when written with the SDC's derates unset, so the derates are not the cause.
 
+In a later session the block's path at s_axi_arvalid showed the cause: the block takes back 12.9 ps of clock
+reconvergence pessimism on the clock path that the AXI budget's reference register shares with the capture register
+(the trunk, the divider's gate and the clk_axi tree), and a model, which has no reference register, can't. With the
+check's comparison allowing for each port's own credit (commit 842b919), ``make views-check`` and ``make views-bad``
+pass on these same views: 519 port slacks compared in each mode, largest difference -12.9 ps (setup at scan_out[1]),
+credit 0 to 12.9 ps.
+
 Layout
 ------
 
