@@ -97,7 +97,8 @@ This runs `signoff run signoff/srp.toml --only lock,design,bench,coverage,mutant
 global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected
 supplies, and scripts/check_floorplan.py against the floorplan and scan targets), and `signoff run --early` on the
 placed database. The sign-off part runs beside the model tests and the flow, each on its own threads, and the early
-run follows it. It ends with a line 'N passed, N failed'. On a clean clone beside a running build it took 27 minutes.
+run follows it. It ends with a line 'N passed, N failed'. On a clean clone beside a running build it took 27 to 45 minutes
+(45 on commit 842b919, beside the release build's clock tree stage).
 
 ## Sign-off
 
