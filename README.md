@@ -98,7 +98,7 @@ global placement with its checks (unconstrained endpoints, constraints that matc
 supplies, and scripts/check_floorplan.py against the floorplan and scan targets), and `signoff run --early` on the
 placed database. The sign-off part runs beside the model tests and the flow, each on its own threads, and the early
 run follows it. It ends with a line 'N passed, N failed'. On a clean clone beside a running build it took 27 to 45 minutes
-(45 on commit 842b919, beside the release build's clock tree stage).
+(45 on commit 842b919, beside a build's synthesis and placement).
 
 ## Sign-off
 
