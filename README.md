@@ -71,7 +71,7 @@ and views. What stays open is the run from a clean checkout and the release, and
   committed Makefile targets, with stamps renewed by hand where a later commit changed a script whose behaviour for
   that step it kept (runs/trial-11/record.rst, runs/trial-12/record.rst). The whole chain takes about ten hours, more
   than one session. No release has been made. A release build from a clean clone of commit d8519bd with an empty
-  build folder has begun (``make final``, then the ECO stages one by one): its base database equals trial-8's (the
+  build folder has begun (``make final``, then the ECO stages one by one): its base database reproduces trial-8's (the
   same final netlist, and the same SPEF apart from its date line; the same detailed routing violations at every
   iteration), built in 3 hours 37 minutes beside other work. The later stages and the release run follow.
 - The ECO's skew step, in a later round, checks a leaf again after its delay buffer with arrivals that the edit left
