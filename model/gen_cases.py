@@ -259,7 +259,9 @@ def den_saturated():
 
 def seq_corners():
     """Orthogonal stations whose scores saturate, and station 1 without a channel, for the search's edge paths:
-    a group of one, a pass that ends on station 15 and the score limit."""
+    a group of one, a pass that ends on station 15 and the score limit. The last search starts with station 1, so its
+    first group is recorded with a score of zero, no higher than the empty group's, and its MCS fields must not keep
+    those of the eight-station group recorded before it."""
     gram = np.zeros((TONE_GROUPS, STATIONS, STATIONS), dtype=complex)
     for tone in range(TONE_GROUPS):
         for station in range(STATIONS):
@@ -271,6 +273,7 @@ def seq_corners():
         model.encode_command(SEARCH, [0, 1, 15], 1, 5),
         model.encode_command(EVALUATE, [0, 15], 8, 0),
         model.encode_command(EVALUATE, [0, 2, 3, 4, 5, 6, 7, 8], 8, 0),
+        model.encode_command(SEARCH, [1, 15], 1, 2),
     ]
     return gram, registers(1.0, 2.0 ** -8), commands
 
@@ -335,6 +338,25 @@ def cancel_search():
     return gram, registers(1.0, noise), commands
 
 
+def real_power():
+    """Stations 0 and 1 give B_01 = -1/8 exactly, and station 2 is placed so that its bordering vector u is 1 in slot
+    0 and j in slot 1. The rank-one update then leaves the real part of B_01 at exactly -1/8 while the imaginary part
+    becomes -r, with bits below the real part's 24-bit window. NORM_C must take the extra step for the negative power
+    of two in the real part and round the imaginary part with it. Without that step the imaginary part keeps one bit
+    too many, and both row energies come out a unit lower in the last place. The noise puts station 0's denominator in
+    tone group 3 just above a bin edge, so that this unit moves its index."""
+    gram = np.zeros((TONE_GROUPS, STATIONS, STATIONS), dtype=complex)
+    gram[:, 0, 0] = 3
+    gram[:, 1, 1] = 4
+    gram[:, 0, 1] = 2
+    gram[:, 0, 2] = 4 + 2j
+    gram[:, 1, 2] = 2 + 5j
+    gram[:, 2, 2] = 20
+    commands = [model.encode_command(EVALUATE, [0, 1, 2], 8, 0)]
+    noise = edge_noise(gram, 1.0, commands[0], 3, 0, -1, range(-60, -20))
+    return gram, registers(1.0, noise), commands
+
+
 BUILDERS = {
     "workload": workload,
     "zero_gram": zero_gram,
@@ -348,6 +370,7 @@ BUILDERS = {
     "round_edges": round_edges,
     "short_energy": short_energy,
     "cancel_search": cancel_search,
+    "real_power": real_power,
 }
 
 # Cases with a rate table of their own
@@ -358,11 +381,13 @@ TABLES = {
     "round_edges": linear_table,
     "short_energy": linear_table,
     "cancel_search": linear_table,
+    "real_power": linear_table,
 }
 
 # Corners that a case exists to reach, as the model's monitor counts them
 REQUIRED_EVENTS = {
     "round_edges": ["u Q part a negative power of two"],
+    "real_power": ["B add I part a negative power of two"],
 }
 
 
@@ -472,11 +497,11 @@ is shorter.
 
 The rate table holds the capacity log2(1 + SINR) at the lower edge of each bin, capped at 12 bit/s/Hz, in bits [15:0].
 Entry 0 is zero. Bits [31:16] hold the bin number, which the rate unit must ignore. The cases large_a,
-den_saturated, round_edges, short_energy and cancel_search use a table that rises by 32 a bin, so that the score is
-the sum of every member's table indices and a change of any one index shows. seq_corners rises by 256 a bin, so that
-its scores reach the limit of 65,535.
+den_saturated, round_edges, short_energy, cancel_search and real_power use a table that rises by 32 a bin, so that the
+score is the sum of every member's table indices and a change of any one index shows. seq_corners rises by 256 a bin,
+so that its scores reach the limit of 65,535.
 
-In round_edges, short_energy and cancel_search the generator sets the noise register so that one member's
+In round_edges, short_energy, cancel_search and real_power the generator sets the noise register so that one member's
 denominator lies just above a bin edge, and a row energy one unit lower in its last place moves that member's index.
 A rounding error anywhere on the path to that energy then changes the score.
 
@@ -508,6 +533,8 @@ DESCRIPTIONS = {
                     "denominator at a bin edge, a = 1",
     "cancel_search": "stations 0 to 2 whose B_12 cancels to a rounding residue near 2^-34, which a swap's downdate "
                      "adds to a value near 2^-13, with N putting one denominator at a bin edge in tone groups 11 and 27, a = 1",
+    "real_power": "a rank-one update whose result has a real part of exactly -1/8 and an imaginary part with bits "
+                  "below its window, with N putting a denominator at a bin edge, a = 1",
 }
 
 

@@ -1539,7 +1539,7 @@ module srp_tb;
       "workload":    run_workload();
       "bist":        run_bist();
       "numeric":     run_numeric("corr_pool,corr_repeat,stress");
-      "corners":     run_numeric("large_a,seq_corners,round_edges,short_energy,cancel_search");
+      "corners":     run_numeric("large_a,seq_corners,round_edges,short_energy,cancel_search,real_power");
       "axi":         run_axi();
       "ordering":    run_ordering();
       "reset_core":  run_reset_core();
