@@ -73,7 +73,9 @@ and views. What stays open is the run from a clean checkout and the release, and
   than one session. No release has been made. A release build from a clean clone of commit d8519bd with an empty
   build folder has begun (``make final``, then the ECO stages one by one): its base database reproduces trial-8's (the
   same final netlist, and the same SPEF apart from its date line; the same detailed routing violations at every
-  iteration), built in 3 hours 37 minutes beside other work. The later stages and the release run follow.
+  iteration), built in 3 hours 37 minutes beside other work. Its first ECO round (``make eco``, 3 hours 2 minutes)
+  reproduces trial-10's: the same final netlist and shift-hold list, the same SPEF apart from its date line, and the
+  same violation counts at every detailed routing iteration. The later stages and the release run follow.
 - The ECO's skew step, in a later round, checks a leaf again after its delay buffer with arrivals that the edit left
   stale, so that check judged nothing in trial-11 (runs/trial-11/record.rst); a slack query before it
   (``sta::worst_slack_cmd``) brings the timer up to date, not yet in the flow.
