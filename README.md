@@ -76,9 +76,10 @@ and views. What stays open is the run from a clean checkout and the release, and
   iteration), built in 3 hours 37 minutes beside other work. Its first ECO round (``make eco``, 3 hours 2 minutes)
   reproduces trial-10's: the same final netlist and shift-hold list, the same SPEF apart from its date line, and the
   same violation counts at every detailed routing iteration. The routing repair (``make eco-route``, 71 minutes)
-  reproduces trial-10's eco_route: the same DEF, netlist and SPEF apart from its date line. The second round (its
-  detailed routing showed trial-11's violation counts until it was stopped), the Vt stage and the release run
-  follow. Commits after d8519bd change no build input (bench cases, docs), so the release run takes them.
+  reproduces trial-10's eco_route: the same DEF, netlist and SPEF apart from its date line. The second round was
+  stopped in its detailed routing, whose first iteration had ended with trial-11's 70 violations. It, the Vt stage
+  and the release run follow. Commits after d8519bd change no build input (bench cases, docs), so the release run
+  takes them.
 - The ECO's skew step, in a later round, checks a leaf again after its delay buffer with arrivals that the edit left
   stale, so that check judged nothing in trial-11 (runs/trial-11/record.rst); a slack query before it
   (``sta::worst_slack_cmd``) brings the timer up to date, not yet in the flow.
