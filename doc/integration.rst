@@ -6,10 +6,11 @@ views below. Ports, registers and protocols are in the interface
 specification (doc/interface.rst), and clocks, resets, test and floorplan in the specification (doc/plan.rst). These
 notes cover what the SoC needs beyond them to place, clock, reset, power and test the block.
 
-The database of run trial-12 (runs/trial-12/record.rst, the variant eco_vt) is signed off: the whole sign-off
-command ended SIGNOFF PASS on it. Its clock, scan, power and IR figures and the views come from that run, and the
-other figures from run trial-6 (runs/trial-6/record.rst) unless another run is named. No release has been made yet
-(see Open items).
+Release 1.0 (doc/release_notes.rst, runs/release/record.rst) is signed off: its database, built from a clean clone by
+the Makefile, ended SIGNOFF PASS in the whole sign-off run with the release bars. That database equals run trial-12's
+(runs/trial-12/record.rst, the variant eco_vt: the same netlist and DEF, the same SPEF apart from its date line), so
+the clock, scan, power and IR figures below, named after trial-12, are the release's too, and the views are the
+release build's. Other figures come from run trial-6 (runs/trial-6/record.rst) unless another run is named.
 
 Placement and pins
 ------------------
@@ -311,13 +312,12 @@ Checks of the views
 Open items
 ----------
 
-- The block is signed off on trial-12's database, which was built in steps over several sessions; ``make signoff``
-  has not run from a clean checkout end to end, and no release has been made. The views are written again from the
-  release database, and their port timing can change with it.
-- Trial-12's views pass ``make views-check``: in the wrapper check, 519 port slacks compared in func and in bist, the
-  largest difference -12.9 ps (setup at ``scan_out[1]``), and with derates the worst setup 53.8 ps and the worst hold
-  45.3 ps. Before the comparison allowed for the CRPR credit, hold at ``s_axi_arvalid`` and ``s_axi_rready`` read
-  15.2 and 15.5 ps below the block's own (125.8 against 141.0 ps, 82.8 against 98.3 ps), over the tolerance; the
-  block's slack without the credit is 128.1 and 85.4 ps. On trial-5's views, setup at six scan inputs read 15 to 38
-  ps better through the model, most likely the slew of the port driver at the first gate that the scalar arcs leave
-  out.
+- The release database was built from a clean clone stage by stage over three sessions, since the whole chain takes
+  about 11 hours; each stage equals the trial that first built it (runs/release/record.rst).
+- Trial-12's views, and the release build's, which equal them, pass ``make views-check``: in the wrapper check, 519
+  port slacks compared in func and in bist, the largest difference -12.9 ps (setup at ``scan_out[1]``), and with
+  derates the worst setup 53.8 ps and the worst hold 45.3 ps. Before the comparison allowed for the CRPR credit, hold
+  at ``s_axi_arvalid`` and ``s_axi_rready`` read 15.2 and 15.5 ps below the block's own (125.8 against 141.0 ps, 82.8
+  against 98.3 ps), over the tolerance; the block's slack without the credit is 128.1 and 85.4 ps. On trial-5's views,
+  setup at six scan inputs read 15 to 38 ps better through the model, most likely the slew of the port driver at the
+  first gate that the scalar arcs leave out.

@@ -183,3 +183,16 @@ fast corner; overflow is global routing's; area is the standard-cell area in um2
      - not run (no wire changed)
      - 0 (no wire changed); signoff drc finds no marker in its windows, routing passes
      - 18,100, utilization 51.7%
+   * - release
+     - clean clone of commit 98544ca (build inputs of d8519bd): ``make final eco eco-route eco2 eco2-route eco-vt``
+       stage by stage, ``make signoff``, then ``make signoff-command SIGNOFF_ARGS=--release``
+       (runs/release/record.rst)
+     - GDS of the variant eco_vt and whole sign-off run with the release bars: **SIGNOFF PASS**, 30 passed (record included); own checks 7 of 7; every
+       database equal to trials 8 to 12
+     - +0.0072 at sign-off (SS, func and bist)
+     - 0
+     - +0.0021 at FF (func, bist and shift)
+     - 0 at the base's global routing (the same usage as trial-8's, 26.49%)
+     - 0 at the end of every stage's detailed routing, as in trials 8 to 11; signoff drc finds no marker in its
+       windows, routing passes
+     - 18,100, utilization 51.7%

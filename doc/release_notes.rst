@@ -1,0 +1,67 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Tag v1.0, commit 98544ca. ASPIRING-SRP, the MU-MIMO SINR and rate predictor, one flat instance in ASAP7 at 1.0 GHz,
+built with two lanes, 18 SRAMs under memory BIST, and 16 scan chains.
+
+How it was built
+~~~~~~~~~~~~~~~~
+
+From a clean clone with an empty build folder, by the committed Makefile targets, stage by stage: ``make final eco
+eco-route eco2 eco2-route eco-vt``, then ``make signoff`` (the views' parasitics and the views of the variant eco_vt,
+and the own checks), then the release run ``make signoff-command SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release`` and ``make
+views-check``. The clone began at commit d8519bd and took main's later commits before its last session, since they
+change no build input (bench cases and docs only); the release run judged commit 98544ca. The chain took about 11
+hours over three sessions; a stage that a session's end stopped ran again from its start. runs/release/record.rst
+gives the stages, their times and the verdicts.
+
+Every database of the release build equals the one that trials 8 to 12 built in steps (the same final netlist and the
+same SPEF apart from its date line at every stage, the same detailed-routing violation counts at every iteration), so the flow
+repeats exactly at its pinned thread counts, and the release's figures are trial-12's.
+
+Verdict
+~~~~~~~
+
+``signoff run signoff/srp.toml --release`` on the release build's variant eco_vt: **SIGNOFF PASS**, 30 checks passed
+(frozen, antenna, levels and faults not applicable), with setup +7.2 ps at SS and hold +2.1 ps at FF in every mode,
+and the record check's 18 figures equal to the recorded ones. The own checks pass 7 of 7 (``make signoff-scripts``),
+and the views' checks pass (``make views-check``). No item is pending.
+
+Deliverables
+~~~~~~~~~~~~
+
+- GDS, netlist (the final Verilog) and SPEF at SS and FF: built by ``make views`` into build/views/, not committed.
+- LEF abstract with pin order, Liberty models (func and bist, SS and FF) and SDC (func, bist and shift): views/,
+  equal to the release build's (the sign-off's rebuilt check, 9 of 9). ``make views-check`` passes on them.
+- Integration notes: doc/integration.rst. Interface specification: doc/interface.rst. Specification: doc/plan.rst.
+
+Targets
+~~~~~~~
+
+Every target of the specification is met; the README's table gives each against the release run's figure. In short:
+setup +7.2 ps at SS and hold +2.1 ps at FF in every mode, clk insertion 328.2 ps at SS with OCV (350 allowed) and
+skew 75.8 ps (80), IR drop 1.39% on VSS and 0.78% on VDD (2%) at 134.6 mW, die area 54,699 um2 (54,700), SLVT 13.9%
+(25%), 16 scan chains of at most 909 flops (1,000), BIST march 2,570 cycles (30,000), a move on an eight-station group
+2,441 cycles at two lanes (3,200), 137,429 cells in synthesis (150,000).
+
+Open items
+~~~~~~~~~~
+
+No pending row: nothing of the sign-off or of the own checks fails. Weaknesses that stay open:
+
+- The release chain has not run as one ``make signoff`` command in one go: it takes about 11 hours, more than a
+  session, and ran stage by stage. ``make signoff`` with ``--release --record`` together is refused by the sign-off
+  command; a release is judged by a run of its own after the record.
+- The ECO's skew step, in a later round, checks a leaf again after its delay buffer with arrivals that the edit left
+  stale, so that re-check judged nothing in trial-11's round; the Vt stage and the sign-off judged the result.
+- A second-round repair times what it touches with the placement estimate; the Vt stage closed the last picoseconds
+  with the sign-off's parasitics (design review U7).
+- The two-port SRAM's own view draws 5.51 mW, 1.01 mW above the 4.5 mW at which the specification states the IR
+  target; the IR analysis counts the view's figure and meets 2% with it.
+- Six mutants survive the bench; reading the RTL shows why none changes a result (README, Open items).
+- Accuracy (design review S1): 2.65 dB on a pool correlated to 0.999 at G/a = 2^14, up to 23 dB for collinear
+  stations at G/a = 2^16 after repeated rejected trials.
+- The drc check runs the deck on 114 of the die's 570 windows, as in every run; no marker in them.

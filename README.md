@@ -6,17 +6,18 @@ of every member on 32 tone groups from the Gram matrix of the pool, maps it to c
 returns the group with its MCS fields and a score. One instance is built flat in ASAP7 at 1.0 GHz, with memory BIST
 over its 18 SRAMs and scan.
 
-![routed layout of trial-12's database (variant eco_vt), cells coloured by unit](runs/trial-12/final.png)
+![routed layout of the release 1.0 database (variant eco_vt), cells coloured by unit](runs/release/final.png)
 
 The specification is in doc/plan.rst, the ports and registers in doc/interface.rst, the review of the plan in
-doc/design_review.rst, and the notes for chip integration in doc/integration.rst. Run trial-12's database (variant
-eco_vt) is **signed off**: the whole sign-off command on it ended SIGNOFF PASS (29 checks passed; levels, faults and
-record not applicable), with setup +7.2 ps at SS and hold +2.1 ps at FF, and the own checks pass 7 of 7. That
-database was built in steps over several sessions: trial-8's routed base database, trial-10's first ECO round and
-routing repair, trial-11's second ECO round with the sign-off's parasitics, and trial-12's Vt stage. ``make signoff``
-has not yet run from a clean checkout end to end, and no release has been made (see Open items). The picture shows
-the routed database of eco_vt, one colour a unit: lane 0, lane 1, the reciprocal unit, the rate unit, the sequencer
-and BIST.
+doc/design_review.rst, the notes for chip integration in doc/integration.rst, and the release in
+doc/release_notes.rst. **Release 1.0 is signed off**: built from a clean clone with an empty build folder by the
+committed Makefile targets, stage by stage, its database (variant eco_vt) ended SIGNOFF PASS in the whole sign-off
+run with the release bars (``signoff run signoff/srp.toml --release``; 30 checks passed; frozen, antenna, levels and
+faults not applicable), with setup +7.2 ps at SS and hold +2.1 ps at FF, and the own checks pass 7 of 7
+(runs/release/record.rst). Every database of the release build equals the one that trials 8 to 12 built in steps (the
+same final netlist and the same SPEF apart from its date line at every stage), so the release run judged the database
+that trial-12 signed off. The picture shows the routed database of eco_vt, one colour a unit: lane 0, lane 1, the
+reciprocal unit, the rate unit, the sequencer and BIST.
 
 ## RTL freeze
 
@@ -31,62 +32,55 @@ test, written in its commit and in the run record. Since the freeze:
 
 ## Targets and measured results
 
-All figures come from trial-12's whole sign-off run on the variant eco_vt (``make signoff-command
-SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record``, sources of commit 4f97bfa, pending list of commit c48829e), which wrote
-runs/signoff.csv, and from the own checks on the same database (``make signoff-scripts FLOW_VARIANT=eco_vt``), unless
-a row names another run.
+All figures come from the release run: the whole sign-off with the release bars on the release build's variant eco_vt
+(``make signoff-command SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release`` in a clean clone of commit 98544ca, whose build
+inputs are those of commit d8519bd), and from the own checks on the same database (``make signoff-scripts``, within
+``make signoff``), unless a row names another run. runs/signoff.csv holds trial-12's recorded figures, with which the
+release run compared its own (the record check: 18 of 18 equal); trial-12's database is the same.
 
 | target | required | measured | run |
 |---|---|---|---|
-| bench on RTL | pass | pass (13 of 13 items) | trial-12 sign-off |
-| coverage of lines / branches | 90% / 90% | pass; 99.6% / 99.1% in trial-8's run on the same RTL and bench, seven written exclusions | trial-12 sign-off; trial-8 sign-off for the figures |
-| mutants caught, all / control | 85% / 70% | pass, 96.7% / 75.0% (29 of 30, 15 of 20), 6 survivors listed below | bench run of commit 834fdc4 (``--only lock,design,bench,coverage,mutants``); trial-12 sign-off had 93.3% / 70.0% with the earlier bench |
-| move on an eight-station group | 1,600 cycles at four lanes, 3,200 at two | 2,441 cycles at two lanes (1,220.5 scaled) | trial-12 sign-off (goals) |
-| BIST march over 18 macros | 30,000 cycles | 2,570 cycles; a stuck bit caught in each macro on the final netlist | trial-12 sign-off (bench, gatesim) |
-| cells | limit 150,000 synthesized | 137,429 in synthesis | trial-12 sign-off (size) |
-| die area | at most 54,700 um2 | 54,699 um2 (core 290.142 x 181.44 um, fixed) | trial-12 sign-off (goals) |
-| Vt mix | SLVT at most 25% | 13.9% of 135,889 standard cells | trial-12, scripts/cell_mix.py |
-| utilization | 52% at the start | 51.7% routed | trial-12, scripts/cell_mix.py |
-| scan | 16 chains of at most 1,000 flops | 16 chains, 14,543 scan flops, at most 909 a chain, every one on a chain | trial-12, scripts/scan_chains.py |
-| scan shift through every chain | pass | SCAN PASS on 6_final.v | trial-12, scripts/scan_shift.sh |
-| clock insertion with 5% OCV, clk / clk_axi | 350 ps / 420 ps | 328.2 / 301.8 ps at SS, 240.6 / 210.1 ps at FF (extracted) | trial-12, flow/scripts/clock_report.tcl |
-| clock skew | 80 ps | 75.8 ps on clk at SS, 63.4 ps at FF; clk_axi 7.8 ps | trial-12, flow/scripts/clock_report.tcl |
-| clock slew at the registers | 60 ps | pass | trial-12 sign-off (clocks) |
-| setup and hold, all modes, SS, TT and FF | no negative slack | setup +7.2 ps at SS (func and bist), hold +2.1 ps at FF (func, bist and shift) | trial-12 sign-off (slack) |
-| slew, capacitance, port buffers | Liberty's limits, a buffer on every port | pass | trial-12 sign-off (electrical) |
-| IR drop | 2% a rail | 1.39% VSS, 0.78% VDD at 134.6 mW | trial-12 sign-off (ir, power) |
-| routing, LVS | clean | pass (routing 6 of 6, LVS 7 of 7) | trial-12 sign-off |
-| DRC | clean | no marker in the deck's windows (114 of 570) | trial-12 sign-off (drc) |
-| RTL match and equivalence of the final netlist | proved | both pass | trial-12 sign-off (rtl, equiv) |
-| gate-level bench | pass | 20 of 20 | trial-12 sign-off (gatesim) |
-| hand-off views | rebuilt equal to committed; own checks pass | rebuilt passes (9 of 9); views-ports and views-wrapper pass (largest difference -12.9 ps against 15, with the block's CRPR credit of 12.9 ps at the AXI4-Lite ports allowed for) | trial-12 sign-off; trial-12 views, make views-check |
+| bench on RTL | pass | pass (13 of 13 items) | release sign-off |
+| coverage of lines / branches | 90% / 90% | 99.6% / 99.1% (2,370 of 2,379 lines, 932 of 940 branches), seven written exclusions | release sign-off |
+| mutants caught, all / control | 85% / 70% | 96.7% / 75.0% (29 of 30, 15 of 20), 6 survivors listed below | release sign-off |
+| move on an eight-station group | 1,600 cycles at four lanes, 3,200 at two | 2,441 cycles at two lanes (1,220.5 scaled) | release sign-off (goals) |
+| BIST march over 18 macros | 30,000 cycles | 2,570 cycles; a stuck bit caught in each macro on the final netlist | release sign-off (bench, gatesim) |
+| cells | limit 150,000 synthesized | 137,429 in synthesis | release sign-off (size) |
+| die area | at most 54,700 um2 | 54,699 um2 (core 290.142 x 181.44 um, fixed) | release sign-off (goals) |
+| Vt mix | SLVT at most 25% | 13.9% of 135,889 standard cells | release, scripts/cell_mix.py |
+| utilization | 52% at the start | 51.7% routed | release, scripts/cell_mix.py |
+| scan | 16 chains of at most 1,000 flops | 16 chains, 14,543 scan flops, at most 909 a chain, every one on a chain | release, scripts/scan_chains.py |
+| scan shift through every chain | pass | SCAN PASS on 6_final.v | release, scripts/scan_shift.sh |
+| clock insertion with 5% OCV, clk / clk_axi | 350 ps / 420 ps | 328.2 / 301.8 ps at SS, 240.6 / 210.1 ps at FF (extracted) | release, flow/scripts/clock_report.tcl |
+| clock skew | 80 ps | 75.8 ps on clk at SS, 63.4 ps at FF; clk_axi 7.8 ps | release, flow/scripts/clock_report.tcl |
+| clock slew at the registers | 60 ps | pass | release sign-off (clocks) |
+| setup and hold, all modes, SS, TT and FF | no negative slack | setup +7.2 ps at SS (func and bist), hold +2.1 ps at FF (func, bist and shift) | release sign-off (slack) |
+| slew, capacitance, port buffers | Liberty's limits, a buffer on every port | pass | release sign-off (electrical) |
+| IR drop | 2% a rail | 1.39% VSS, 0.78% VDD at 134.6 mW | release sign-off (ir, power) |
+| routing, LVS | clean | pass (routing 6 of 6, LVS 7 of 7) | release sign-off |
+| DRC | clean | no marker in the deck's windows (114 of 570) | release sign-off (drc) |
+| RTL match and equivalence of the final netlist | proved | both pass | release sign-off (rtl, equiv) |
+| gate-level bench | pass | 20 of 20 | release sign-off (gatesim) |
+| hand-off views | rebuilt equal to committed; own checks pass | rebuilt passes (9 of 9); views-ports and views-wrapper pass (largest difference -12.9 ps against 15, with the block's CRPR credit of 12.9 ps at the AXI4-Lite ports allowed for) | release sign-off; release views, make views-check |
 
 ## Open items
 
-The pending list (signoff/pending) is empty: no check of the sign-off or of the project fails on trial-12's database
-and views. What stays open is the run from a clean checkout and the release, and the weaknesses below.
+The pending list (signoff/pending) is empty: no check of the sign-off or of the project fails on the release database
+and views. No target is missed. What stays open are the weaknesses below.
 
-- ``make signoff`` has not run from a clean checkout in one go. Trial-12's database was built over four sessions
-  (trial-8's base, trial-10's first ECO round, trial-11's second round, trial-12's Vt stage), each step by the
-  committed Makefile targets, with stamps renewed by hand where a later commit changed a script whose behaviour for
-  that step it kept (runs/trial-11/record.rst, runs/trial-12/record.rst). The whole chain takes about ten hours, more
-  than one session. No release has been made. A release build from a clean clone of commit d8519bd with an empty
-  build folder has begun (``make final``, then the ECO stages one by one): its base database reproduces trial-8's (the
-  same final netlist, and the same SPEF apart from its date line; the same detailed routing violations at every
-  iteration), built in 3 hours 37 minutes beside other work. Its first ECO round (``make eco``, 3 hours 2 minutes)
-  reproduces trial-10's: the same final netlist and shift-hold list, the same SPEF apart from its date line, and the
-  same violation counts at every detailed routing iteration. The routing repair (``make eco-route``, 71 minutes)
-  reproduces trial-10's eco_route: the same DEF, netlist and SPEF apart from its date line. The second round was
-  stopped in its detailed routing, whose first iteration had ended with trial-11's 70 violations. It, the Vt stage
-  and the release run follow. Commits after d8519bd change no build input (bench cases, docs), so the release run
-  takes them.
+- The release build from a clean checkout ran ``make signoff``'s chain stage by stage over three sessions (a stage
+  that a session's end stopped ran again from its start), not in one command: the chain takes about 11 hours on this
+  machine, more than a session. ``make signoff`` with ``SIGNOFF_ARGS="--release --record"`` is refused by the
+  sign-off command (a release compares its figures with the record, which a run of its own writes), so the release
+  run is ``make signoff-command SIGNOFF_ARGS=--release`` after the build (runs/release/record.rst).
 - The ECO's skew step, in a later round, checks a leaf again after its delay buffer with arrivals that the edit left
   stale, so that check judged nothing in trial-11 (runs/trial-11/record.rst); a slack query before it
   (``sta::worst_slack_cmd``) brings the timer up to date, not yet in the flow.
 - A second-round repair times what it touches with the placement estimate, which read pin swaps as 8 to 11 ps of
   gain; the Vt stage closed the last picoseconds with the sign-off's parasitics instead (design review U7).
-- The two-port SRAM draws 5.51 mW in its own view, 1.01 mW above the specified 4.5 mW, and the IR analysis counts the
-  view's figure.
+- The two-port SRAM draws 5.51 mW in its own view, 1.01 mW above the 4.5 mW at which the specification states the IR
+  drop target. The IR analysis counts the view's figure (the locked limits give it no adder), so it is 1.01 mW more
+  pessimistic there than the target asks, and meets 2% with it; the power figure includes it.
 - Six mutants survive the bench (commit 834fdc4). Each passes every run, and reading the RTL shows why none
   changes a result. Mutant 102 (a lane issuing while a prefetch is one stage old) delays some moves by 4 to 12
   cycles in the corners run, and the specification fixes no move's cycle count. Mutant 21 leaves a row energy
@@ -128,12 +122,12 @@ views`), and then runs `signoff run signoff/srp.toml` with every check in every 
 threads, `SIGNOFF_ARGS=--record` to write runs/signoff.csv), and the project's own checks (`make signoff-scripts`):
 the scan chain trace and the scan shift simulation through every chain on the final netlist, insertion delay and
 skew at SS and FF with the SDC's OCV derates, the Vt mix and utilization, the floorplan check and the four-state
-simulation. Times of the steps on this machine: trial-8's base flow 3 hours 9 minutes from synthesis to GDS on 8 to
-12 threads (detailed routing 94 minutes, up to 48.9 GB of memory: the machine needs swap beside 47 GB); trial-10's
-first round 133 minutes on 12 threads (its detailed routing 103, in two attempts after a DRT-1231, up to 47.8 GB)
-and its routing repair 71; trial-11's second round 78 minutes (its detailed routing 55, four passes over the whole
-block for 32 rerouted nets) with its final report; trial-12's Vt stage 5 minutes and its final report and GDS 13;
-the views' parasitics 13 to 20 minutes and the views 6; the whole sign-off run 58 minutes on 12 jobs. `make
+simulation. A release is judged after that by a run of its own, `make signoff-command SIGNOFF_ARGS=--release`, which
+compares its figures with runs/signoff.csv: the command refuses `--release` and `--record` in one run. Times of the
+release build from a clean clone on this machine (runs/release/record.rst): `make final` 3 hours 37 minutes on 8 to 12
+threads (detailed routing up to 48.9 GB of memory in trial-8: the machine needs swap beside 47 GB), `make eco` 3 hours
+2 minutes, `make eco-route` 71 minutes, `make eco2` 1 hour 42 minutes, `make eco2-route` 14, `make eco-vt` 36, the
+views and the own checks 31, the release run 60 minutes on 12 jobs: about 11 hours in all. `make
 signoff-bad` shows each own check failing on a damaged input, and `make views-bad` each check of the views. `make
 estimate-compare` compares the resizer's parasitic estimates with the sign-off's on the routed base database. `make
 ir-estimate` judges a power grid before routing.
