@@ -28,7 +28,9 @@ Verdict
 ``signoff run signoff/srp.toml --release`` on the release build's variant eco_vt: **SIGNOFF PASS**, 30 checks passed
 (frozen, antenna, levels and faults not applicable), with setup +7.2 ps at SS and hold +2.1 ps at FF in every mode,
 and the record check's 18 figures equal to the recorded ones. The own checks pass 7 of 7 (``make signoff-scripts``),
-and the views' checks pass (``make views-check``). No item is pending.
+and the views' checks pass (``make views-check``). No item is pending. ``make signoff SIGNOFF_ARGS=--record`` on
+the built stages then ended SIGNOFF PASS (29 passed) and ``make signoff: PASS``, and wrote runs/signoff.csv byte
+for byte as committed.
 
 Deliverables
 ~~~~~~~~~~~~

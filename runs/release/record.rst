@@ -6,7 +6,7 @@ its own), stage by stage with the committed Makefile targets and no stamp writte
 eco``, ``make eco-route``, ``make eco2``, ``make eco2-route``, ``make eco-vt``, then ``make -j6 signoff
 SIGNOFF_JOBS=12 SIGNOFF_ARGS="--release --record"`` (the views' parasitics, the views of the variant eco_vt, the whole
 sign-off run, and the own checks), then ``make views-check``, then the release run ``make signoff-command
-SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release`` and a record run (below).
+SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release`` and ``make signoff`` once more with ``--record`` (below).
 
 The clone was made at commit d8519bd. Before each session's part it took main's later commits only if they changed no
 build input (``git diff`` of rtl, constraints, flow, design.json, Makefile, mk, views and signoff empty), which held
@@ -60,6 +60,10 @@ sessions.
    * - ``make signoff-command SIGNOFF_ARGS=--release``
      - 60 min on 12 jobs
      - the whole sign-off with the release bars (below)
+   * - ``make -j6 signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record``
+     - 71 min (every flow stage up to date; the views' parasitics, a phony target, and the views again)
+     - whole sign-off: SIGNOFF PASS, 29 passed; own checks 7 of 7; ``make signoff: PASS``; runs/signoff.csv
+       written equal to the committed file (below)
 
 Sign-off with the release bars
 ------------------------------
@@ -119,6 +123,24 @@ die's 570 windows and found no marker outside the 16 rules that stock blocks bre
 Its notes, as in every run, say what the run estimates: the SRAMs' timing views are typical only, so paths through
 them are estimates; their power is what Liberty and the configuration state; the activity for power comes from a run
 without cell delays; one set of RC rules serves the slow and fast corners.
+
+The record run
+--------------
+
+After the release run, ``make -j6 signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` in the same clone (11:15 to 12:26)
+found every flow stage up to date by its stamps, wrote the views' parasitics and the views again, and ran the whole
+sign-off and the own checks side by side. A first start of ``make signoff-command SIGNOFF_ARGS=--record`` was stopped
+after a minute for this one, so that the Makefile's target itself gives its verdict. Its end:
+
+.. code-block:: text
+
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS srp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   signoff-scripts: 7 passed, 0 failed
+   make signoff: PASS
+
+The runs/signoff.csv that it wrote is byte for byte the committed one, which trial-12's run wrote (``git status`` of
+the clone clean afterwards), so runs/signoff.csv stands as the release build's record.
 
 Own checks and views
 --------------------

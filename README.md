@@ -35,8 +35,9 @@ test, written in its commit and in the run record. Since the freeze:
 All figures come from the release run: the whole sign-off with the release bars on the release build's variant eco_vt
 (``make signoff-command SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release`` in a clean clone of commit 98544ca, whose build
 inputs are those of commit d8519bd), and from the own checks on the same database (``make signoff-scripts``, within
-``make signoff``), unless a row names another run. runs/signoff.csv holds trial-12's recorded figures, with which the
-release run compared its own (the record check: 18 of 18 equal); trial-12's database is the same.
+``make signoff``), unless a row names another run. The release run compared its figures with runs/signoff.csv (the
+record check: 18 of 18 equal), which ``make signoff SIGNOFF_ARGS=--record`` in the same clone then wrote again, byte
+for byte the same (``make signoff: PASS``); trial-12's run had written it first.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -72,7 +73,8 @@ and views. No target is missed. What stays open are the weaknesses below.
   that a session's end stopped ran again from its start), not in one command: the chain takes about 11 hours on this
   machine, more than a session. ``make signoff`` with ``SIGNOFF_ARGS="--release --record"`` is refused by the
   sign-off command (a release compares its figures with the record, which a run of its own writes), so the release
-  run is ``make signoff-command SIGNOFF_ARGS=--release`` after the build (runs/release/record.rst).
+  run is ``make signoff-command SIGNOFF_ARGS=--release`` after the build; ``make signoff SIGNOFF_ARGS=--record`` on the
+  built stages then ended ``make signoff: PASS`` (runs/release/record.rst).
 - The ECO's skew step, in a later round, checks a leaf again after its delay buffer with arrivals that the edit left
   stale, so that check judged nothing in trial-11 (runs/trial-11/record.rst); a slack query before it
   (``sta::worst_slack_cmd``) brings the timer up to date, not yet in the flow.
@@ -81,13 +83,13 @@ and views. No target is missed. What stays open are the weaknesses below.
 - The two-port SRAM draws 5.51 mW in its own view, 1.01 mW above the 4.5 mW at which the specification states the IR
   drop target. The IR analysis counts the view's figure (the locked limits give it no adder), so it is 1.01 mW more
   pessimistic there than the target asks, and meets 2% with it; the power figure includes it.
-- Six mutants survive the bench (commit 834fdc4). Each passes every run, and reading the RTL shows why none
-  changes a result. Mutant 102 (a lane issuing while a prefetch is one stage old) delays some moves by 4 to 12
-  cycles in the corners run, and the specification fixes no move's cycle count. Mutant 21 leaves a row energy
-  exact but one step less normalized, and the SINR engine uses it only in exact products. Mutant 93 reloads a lane's
-  member list in every cycle but the move's, which the sequencer holds constant over that time. Mutant 100 removes a
-  term that is never true when it matters. Mutants 110 and 111 drop resets of pipeline fields that are read only
-  under a valid stage code. The sign-off's proof did not settle them within its time.
+- Six mutants survive the bench (commit 834fdc4, and the same six in the release run). Each passes every run, and
+  reading the RTL shows why none changes a result. Mutant 102 (a lane issuing while a prefetch is one stage old)
+  delays some moves by 4 to 12 cycles in the corners run, and the specification fixes no move's cycle count. Mutant
+  21 leaves a row energy exact but one step less normalized, and the SINR engine uses it only in exact products.
+  Mutant 93 reloads a lane's member list in every cycle but the move's, which the sequencer holds constant over that
+  time. Mutant 100 removes a term that is never true when it matters. Mutants 110 and 111 drop resets of pipeline
+  fields that are read only under a valid stage code. The sign-off's proof did not settle them within its time.
 - Accuracy (design review S1): 2.65 dB on a pool correlated to 0.999 at G/a = 2^14, up to 23 dB for collinear
   stations at G/a = 2^16 after repeated rejected trials.
 
