@@ -1,5 +1,6 @@
 import argparse
 import math
+from collections import Counter
 from pathlib import Path
 
 import numpy as np
@@ -357,6 +358,41 @@ def real_power():
     return gram, registers(1.0, noise), commands
 
 
+def back_to_back():
+    """Workload channel and registers, with the commands that the bench offers right after a result: an EVALUATE
+    of every station, one of stations 0 to 7 and a short SEARCH of two quads."""
+    gram, register_words, _ = workload()
+    commands = [
+        model.encode_command(EVALUATE, range(STATIONS), 8, 0),
+        model.encode_command(EVALUATE, range(8), 8, 0),
+        model.encode_command(SEARCH, [0, 1, 2, 3, 8, 9, 10, 11], 4, 4),
+    ]
+    return gram, register_words, commands
+
+
+# Capacity added to the raised entry, in units of 2^-8 bit/s/Hz
+RAISED_STEP = 0x400
+
+
+def raised_table():
+    """The rate table with the entry that the EVALUATE of stations 0 to 7 in back_to_back uses most raised by
+    4 bit/s/Hz. The bench writes that entry during one search and expects the next command to see it, so the
+    generator stops if the raised entry leaves the command's result as it was."""
+    gram, register_words, commands = back_to_back()
+    words, _ = quantize(gram)
+    table = rate_table()
+    block = model.SrpModel(words, register_words, table)
+    before = block.run(commands[1]).result
+    counts = Counter(index for indices in block.engine.log[-1]["indices"].values() for index in indices)
+    entry = max(sorted(counts), key=lambda index: counts[index])
+    raised = list(table)
+    raised[entry] = table[entry] & 0xFFFF0000 | min(0xFFFF, (table[entry] & 0xFFFF) + RAISED_STEP)
+    after = model.SrpModel(words, register_words, raised).run(commands[1]).result
+    if after == before:
+        raise SystemExit(f"back_to_back_entry: raising entry {entry} leaves the result at {before:016x}")
+    return raised
+
+
 BUILDERS = {
     "workload": workload,
     "zero_gram": zero_gram,
@@ -371,6 +407,8 @@ BUILDERS = {
     "short_energy": short_energy,
     "cancel_search": cancel_search,
     "real_power": real_power,
+    "back_to_back": back_to_back,
+    "back_to_back_entry": back_to_back,
 }
 
 # Cases with a rate table of their own
@@ -382,6 +420,7 @@ TABLES = {
     "short_energy": linear_table,
     "cancel_search": linear_table,
     "real_power": linear_table,
+    "back_to_back_entry": raised_table,
 }
 
 # Corners that a case exists to reach, as the model's monitor counts them
@@ -505,6 +544,9 @@ In round_edges, short_energy, cancel_search and real_power the generator sets th
 denominator lies just above a bin edge, and a row energy one unit lower in its last place moves that member's index.
 A rounding error anywhere on the path to that energy then changes the score.
 
+back_to_back_entry differs from back_to_back in one rate-table entry, the one that the EVALUATE of stations 0 to 7
+uses most, raised by 4 bit/s/Hz. The generator checks that this changes the command's result.
+
 .. list-table::
    :header-rows: 1
 
@@ -535,6 +577,8 @@ DESCRIPTIONS = {
                      "adds to a value near 2^-13, with N putting one denominator at a bin edge in tone groups 11 and 27, a = 1",
     "real_power": "a rank-one update whose result has a real part of exactly -1/8 and an imaginary part with bits "
                   "below its window, with N putting a denominator at a bin edge, a = 1",
+    "back_to_back": "workload channel and registers",
+    "back_to_back_entry": "back_to_back with one rate-table entry raised",
 }
 
 

@@ -252,3 +252,18 @@ def test_missing_bin_edge_is_caught():
     gram, _, commands = gen_cases.short_energy()
     with pytest.raises(SystemExit):
         gen_cases.edge_noise(gram, 1.0, commands[0], 29, 0, -1, range(-20, -10))
+
+
+# RAISED ENTRY
+def test_raised_table_changes_one_entry():
+    base = gen_cases.rate_table()
+    raised = gen_cases.raised_table()
+    changed = [entry for entry in range(256) if base[entry] != raised[entry]]
+    assert len(changed) == 1
+    assert raised[changed[0]] >> 16 == base[changed[0]] >> 16
+
+
+def test_raised_entry_without_effect_is_caught(monkeypatch):
+    monkeypatch.setattr(gen_cases, "RAISED_STEP", 0)
+    with pytest.raises(SystemExit):
+        gen_cases.raised_table()
