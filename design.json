@@ -78,7 +78,9 @@
       "+test=ordering",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_short"
+      "+test=reset_short",
+      "+test=reset_ports",
+      "+test=held_next"
     ]
   },
   "spec": "doc/plan.rst",

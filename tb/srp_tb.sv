@@ -105,6 +105,7 @@ module srp_tb;
   logic axi_resetting;
 
   srp_tb_case u_case ();
+  srp_tb_case u_variant ();
 
   srp_tb_gram u_gram (
     .clk        (clk),
@@ -1522,11 +1523,511 @@ module srp_tb;
     reset_scenario("AXI pulse inside a core reset", 1'b1, 1'b0, channels[roll(5)], roll(2), 16, 4, 5, 1'b1);
   endtask
 
+  // PORT TRACE
+  // +trace prints the ports in the cycle before each clk edge around the resets of the port tests.
+  bit     trace = 1'b0;
+  longint trace_until = 0;
+
+  task automatic trace_window(input int edges);
+    trace_until = cycle + edges;
+  endtask
+
+  always @(posedge smp) begin
+    if (trace && cycle + 1 <= trace_until)
+      $display("TRACE edge %0d: rst_n %0d axi_rst_n %0d axi_phase %0d | gram %0d/%0d %04h | cmd %0d/%0d | res %0d/%0d | aw %0d/%0d w %0d/%0d b %0d/%0d %0d | ar %0d/%0d r %0d/%0d %0d %08h",
+               cycle + 1, rst_n, axi_rst_n, axi_phase, gram_valid, gram_ready, gram_index, sch_cmd_valid,
+               sch_cmd_ready, sch_res_valid, sch_res_ready, s_axi_awvalid, s_axi_awready, s_axi_wvalid,
+               s_axi_wready, s_axi_bvalid, s_axi_bready, s_axi_bresp, s_axi_arvalid, s_axi_arready, s_axi_rvalid,
+               s_axi_rready, s_axi_rresp, s_axi_rdata);
+  end
+
+  // PORTS AT THE SHORTEST RESETS
+  // Edges are counted from the first edge of the domain's clock that samples the reset low. The
+  // monitor holds every ready and valid of the domain low from the second of them until one cycle
+  // after the logic behind the port leaves reset; these scenarios add what each port must do then.
+
+  // A set written again from the first cycle after a core reset of two edges. A word taken while the
+  // reset is being entered never reaches a bank, and the stale word shows in the group's result.
+  task automatic gram_after_reset();
+    longint reset_edge;
+    longint first_edge;
+    bit     ok;
+
+    $display("reset ports: Gram set written again from the first cycle after a core reset of two edges");
+    for (int word = 0; word < 64; word++)
+      u_gram.push({word == 63, 4'h0, 5'd0, 6'(word)}, {random_word(), random_word()});
+    wait_gram();
+    cycles(4);
+
+    reset_point();
+    rst_n = 1'b0;
+    reset_edge = cycle + 1;
+    trace_window(16);
+    u_gram.watch(reset_edge);
+    reset_point();
+    push_set();
+    reset_point();
+    rst_n = 1'b1;
+    wait_gram();
+
+    first_edge = u_gram.watch_edge;
+    $display("reset ports: reset sampled at edges %0d and %0d, first word of the set taken at edge %0d", reset_edge,
+             reset_edge + 1, first_edge);
+    if (first_edge < reset_edge + 6)
+      fail($sformatf("the first word of the set was taken at edge %0d, but gram_ready must be low from edge %0d to edge %0d",
+                     first_edge, reset_edge + 2, reset_edge + 5));
+    else if (first_edge > reset_edge + 8)
+      fail($sformatf("the first word of the set, valid since the release, was not taken by edge %0d (taken at %0d)",
+                     reset_edge + 8, first_edge));
+    issue(u_case.cmds[0], u_case.result_of(0), "EVALUATE of every station after the set was written again");
+    wait_all(1_500_000, ok);
+  endtask
+
+  // A result that waits through a core reset of two edges, with sch_res_ready high from the
+  // release on. The reset discards the command, so the result must not be offered again.
+  task automatic result_through_reset();
+    longint reset_edge;
+    longint taken;
+    longint accepted;
+    bit     ok;
+
+    $display("reset ports: result waiting through a core reset of two edges, sch_res_ready high from the release");
+    u_sched.hold_ready = 1'b1;
+    issue(u_case.cmds[2], u_case.result_of(2), "SEARCH whose waiting result a core reset discards");
+    while (!sch_res_valid)
+      @(negedge clk);
+    cycles(3);
+    taken = u_sched.result_count;
+    accepted = u_sched.accept_count;
+
+    // The next command is offered in the cycle of the release, with the result port open.
+    reset_point();
+    rst_n = 1'b0;
+    reset_edge = cycle + 1;
+    trace_window(16);
+    reset_point();
+    u_sched.ready_percent = 100;
+    u_sched.hold_ready = 1'b0;
+    issue(u_case.cmds[2], u_case.result_of(2), "SEARCH offered at the release of a core reset");
+    reset_point();
+    rst_n = 1'b1;
+    for (int n = 0; n < 12; n++) begin
+      @(posedge smp);
+      if (sch_res_valid)
+        fail($sformatf("sch_res_valid is high at edge %0d after a core reset sampled at edges %0d and %0d (ready %0d)",
+                       cycle + 1, reset_edge, reset_edge + 1, sch_res_ready));
+    end
+    if (u_sched.result_count != taken)
+      fail($sformatf("%0d results were taken after the core reset, for a command that it discarded (last at edge %0d)",
+                     u_sched.result_count - taken, u_sched.result_edge));
+    else begin
+      discarded++;
+      void'(expected_results.pop_front());
+      void'(expected_labels.pop_front());
+      results_checked++;
+    end
+    if (u_sched.accept_count != accepted + 1)
+      fail("the command offered at the release was not taken within 12 cycles");
+    else if (u_sched.accept_edge < reset_edge + 6 || u_sched.accept_edge > reset_edge + 8)
+      fail($sformatf("the command offered at the release was taken at edge %0d, outside edges %0d to %0d",
+                     u_sched.accept_edge, reset_edge + 6, reset_edge + 8));
+    wait_all(1_500_000, ok);
+  endtask
+
+  // B and R beats that wait through an AXI reset of two clk_axi edges, with bready and rready high
+  // from the release on. The reset drops both accesses, so neither beat may be offered after it.
+  task automatic beats_through_axi_reset(input bit on_axi_edge);
+    logic [31:0] data;
+    logic [1:0]  write_resp;
+    logic [1:0]  read_resp;
+    bit          write_dropped;
+    bit          read_dropped;
+    bit          timed_out;
+    longint      b_count;
+    longint      r_count;
+    longint      first_edge;
+    longint      release_edge;
+    longint      waited;
+
+    if (on_axi_edge)
+      $display("reset ports: B and R beats waiting through an AXI reset of 4 ns that starts at a clk_axi edge");
+    else
+      $display("reset ports: B and R beats waiting through an AXI reset of 4 ns that starts one clk cycle before a clk_axi edge");
+    u_axi.bready_percent = 0;
+    u_axi.rready_percent = 0;
+    u_axi.write_start(ADDR_A_REG, u_case.regs[0] ^ 32'h0000_0100, 4'hF);
+    u_axi.read_start(ADDR_NOISE);
+    waited = 0;
+    while (!(s_axi_bvalid && s_axi_rvalid) && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!(s_axi_bvalid && s_axi_rvalid))
+      fail("the B and R beats never waited together, so the case was not met");
+    cycles(4);
+
+    reset_point();
+    while (axi_phase != on_axi_edge)
+      reset_point();
+    axi_rst_n = 1'b0;
+    first_edge = cycle + (on_axi_edge ? 1 : 2);
+    b_count = u_axi.b_count;
+    r_count = u_axi.r_count;
+    trace_window(24);
+    for (int n = 1; n <= 4; n++) begin
+      reset_point();
+      if (n == 2) begin
+        u_axi.bready_percent = 100;
+        u_axi.rready_percent = 100;
+      end
+    end
+    axi_rst_n = 1'b1;
+    release_edge = cycle + 1;
+    $display("reset ports: axi_rst_n low from 0.3 ns before edge %0d to 0.3 ns before edge %0d, clk_axi edges %0d and %0d",
+             release_edge - 4, release_edge, first_edge, first_edge + 2);
+
+    u_axi.write_finish(write_resp, write_dropped, timed_out);
+    u_axi.read_finish(data, read_resp, read_dropped, timed_out);
+    if (!write_dropped)
+      fail($sformatf("the waiting B beat was taken at edge %0d, after the AXI reset (clk_axi edges %0d and %0d low), with response %0d",
+                     u_axi.wr_b_edge, first_edge, first_edge + 2, write_resp));
+    if (!read_dropped)
+      fail($sformatf("the waiting R beat was taken at edge %0d, after the AXI reset (clk_axi edges %0d and %0d low), with %08h and response %0d",
+                     u_axi.rd_r_edge, first_edge, first_edge + 2, data, read_resp));
+
+    // first accesses, presented as the reset ends
+    u_axi.write_start(ADDR_A_REG, u_case.regs[0], 4'hF);
+    u_axi.read_start(ADDR_NOISE);
+    while (cycle + 1 <= first_edge + 10) begin
+      @(posedge smp);
+      if (axi_phase && cycle + 1 >= first_edge + 4 && (s_axi_bvalid || s_axi_rvalid))
+        fail($sformatf("bvalid %0d, rvalid %0d at clk_axi edge %0d after the AXI reset", s_axi_bvalid, s_axi_rvalid,
+                       cycle + 1));
+    end
+    if (u_axi.b_count != b_count || u_axi.r_count != r_count)
+      fail($sformatf("%0d B and %0d R beats were taken from the AXI reset to clk_axi edge %0d", u_axi.b_count - b_count,
+                     u_axi.r_count - r_count, first_edge + 10));
+    u_axi.write_finish(write_resp, write_dropped, timed_out);
+    u_axi.read_finish(data, read_resp, read_dropped, timed_out);
+    $display("reset ports: first write after the reset taken at edge %0d, first read at edge %0d", u_axi.wr_aw_edge,
+             u_axi.rd_ar_edge);
+    if (write_resp != RESP_OKAY || write_dropped)
+      fail($sformatf("the first write after the AXI reset answered %0d (dropped %0d)", write_resp, write_dropped));
+    if (read_resp != RESP_OKAY || read_dropped || data != RESET_NOISE)
+      fail($sformatf("the first read of NOISE after the AXI reset gave %08h, response %0d (dropped %0d)", data, read_resp,
+                     read_dropped));
+    if (u_axi.rd_ar_edge > release_edge + 10)
+      fail($sformatf("the first read after the AXI reset was taken at edge %0d, later than edge %0d", u_axi.rd_ar_edge,
+                     release_edge + 10));
+    write_config();
+  endtask
+
+  // A core reset that the first stage samples at one clk edge only, which ends no clk_axi cycle,
+  // stands for a 2 ns pulse whose edges both resolve high. A rate-table write accepted at the
+  // clk_axi edge just before it must be answered SLVERR. With busy set, a result also waits through
+  // the reset and the next command is offered from the release, with the result port open.
+  task automatic once_sampled_reset(input int trial, input bit busy);
+    int          entry;
+    logic [31:0] old_entry;
+    logic [31:0] new_entry;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          dropped;
+    bit          timed_out;
+    bit          found;
+    bit          aw_now;
+    bit          w_now;
+    bit          ok;
+    longint      accept_edge;
+    longint      reset_edge;
+    longint      taken;
+    longint      accepted;
+
+    if (busy) begin
+      u_sched.hold_ready = 1'b1;
+      issue(u_case.cmds[2], u_case.result_of(2), "SEARCH whose waiting result a once-sampled core reset discards");
+      while (!sch_res_valid)
+        @(negedge clk);
+      cycles(3);
+    end
+    taken = u_sched.result_count;
+    accepted = u_sched.accept_count;
+
+    entry = roll(TABLE_LINES);
+    old_entry = u_case.rate_table[entry];
+    new_entry = {~old_entry[31:16], old_entry[15:0]};
+    u_axi.write_start(table_address(entry), new_entry, 4'hF);
+    found = 1'b0;
+    for (int n = 0; n < 64 && !found; n++) begin
+      reset_point();
+      aw_now = s_axi_awvalid && s_axi_awready;
+      w_now = s_axi_wvalid && s_axi_wready;
+      found = axi_phase && (aw_now || w_now) && (aw_now || u_axi.wr_aw_done) && (w_now || u_axi.wr_w_done);
+    end
+    if (!found) begin
+      fail($sformatf("once-sampled reset %0d: the rate-table write was never accepted", trial));
+      u_axi.write_finish(resp, dropped, timed_out);
+      return;
+    end
+    accept_edge = cycle + 1;
+
+    reset_point();
+    if (axi_phase)
+      fail("the clk edge after a clk_axi edge ends a clk_axi cycle, so the case was not met");
+    rst_n = 1'b0;
+    reset_edge = cycle + 1;
+    trace_window(16);
+    reset_point();
+    rst_n = 1'b1;
+    if (busy) begin
+      u_sched.ready_percent = 100;
+      u_sched.hold_ready = 1'b0;
+      issue(u_case.cmds[2], u_case.result_of(2), "SEARCH offered at the release of a once-sampled core reset");
+    end
+    u_axi.write_finish(resp, dropped, timed_out);
+    $display("reset ports: once-sampled core reset %0d at edge %0d; write of entry %0d taken at edges %0d (AW) and %0d (W), answered %0d at edge %0d",
+             trial, reset_edge, entry, u_axi.wr_aw_edge, u_axi.wr_w_edge, resp, u_axi.wr_b_edge);
+    if (u_axi.wr_aw_edge != accept_edge || u_axi.wr_w_edge != accept_edge)
+      $display("reset ports: AW and W were taken at different clk_axi edges, the later one at edge %0d", accept_edge);
+    if (dropped || timed_out)
+      fail($sformatf("once-sampled reset %0d: the rate-table write was dropped or not answered", trial));
+    else if (resp != RESP_SLVERR)
+      fail($sformatf("once-sampled reset %0d: the rate-table write taken at edge %0d, one clk edge before a core reset sampled at edge %0d only, answered %0d, expected SLVERR",
+                     trial, accept_edge, reset_edge, resp));
+
+    // The discarded result stays away, and the next command is taken once the port opens.
+    if (busy) begin
+      while (cycle < reset_edge + 12)
+        @(negedge clk);
+      if (u_sched.result_count != taken) begin
+        fail($sformatf("once-sampled reset %0d: a result was taken at edge %0d, after a core reset that discarded its command",
+                       trial, u_sched.result_edge));
+      end else begin
+        discarded++;
+        void'(expected_results.pop_front());
+        void'(expected_labels.pop_front());
+        results_checked++;
+      end
+      if (u_sched.accept_count != accepted + 1)
+        fail($sformatf("once-sampled reset %0d: the command offered at the release was not taken by edge %0d", trial,
+                       reset_edge + 12));
+      else if (u_sched.accept_edge < reset_edge + 5)
+        fail($sformatf("once-sampled reset %0d: the command offered at the release was taken at edge %0d, while the core was in reset (sampled at edge %0d)",
+                       trial, u_sched.accept_edge, reset_edge));
+      wait_all(200_000, ok);
+    end
+
+    read_reg(table_address(entry), data);
+    if (data != old_entry && data != new_entry)
+      fail($sformatf("once-sampled reset %0d: entry %0d reads %08h, neither %08h nor %08h", trial, entry, data, old_entry,
+                     new_entry));
+    write_reg(table_address(entry), old_entry);
+  endtask
+
+  task automatic open_port_case(output bit ok);
+    open_case(case_name, ok);
+    if (!ok)
+      return;
+    read_lanes();
+    prepare_case();
+    u_gram.gap_percent = 0;
+    u_sched.ready_percent = 100;
+    u_axi.max_delay = 0;
+    u_axi.bready_percent = 100;
+    u_axi.rready_percent = 100;
+  endtask
+
+  task automatic run_reset_ports(input string part);
+    bit ok;
+    open_port_case(ok);
+    if (!ok)
+      return;
+    if (part == "" || part == "gram")
+      gram_after_reset();
+    if (part == "" || part == "result")
+      result_through_reset();
+    if (part == "" || part == "beats") begin
+      beats_through_axi_reset(1'b1);
+      beats_through_axi_reset(1'b0);
+    end
+    if (part == "" || part == "once") begin
+      for (int trial = 0; trial < 4; trial++)
+        once_sampled_reset(trial, trial >= 2);
+    end
+  endtask
+
+  // HELD ACCESSES AND THE NEXT COMMAND
+  // The next command is offered so that it is valid in the cycle that ends gap edges after the
+  // result transfer; with gap 0 it already waits when the result is taken.
+  int raised_entry = -1;
+
+  task automatic open_variant(output bit ok);
+    string problem;
+    u_variant.load({case_name, "_entry"}, problem);
+    ok = problem == "";
+    if (!ok) begin
+      fail({"case ", case_name, "_entry: ", problem});
+      return;
+    end
+    raised_entry = -1;
+    for (int entry = 0; entry < TABLE_LINES; entry++) begin
+      if (u_variant.rate_table[entry] != u_case.rate_table[entry]) begin
+        if (raised_entry >= 0)
+          ok = 1'b0;
+        raised_entry = entry;
+      end
+    end
+    if (raised_entry < 0 || !ok) begin
+      fail($sformatf("cases %s and %s_entry must differ in exactly one rate-table entry", case_name, case_name));
+      ok = 1'b0;
+    end else if (u_variant.result_of(1) == u_case.result_of(1)) begin
+      fail($sformatf("the raised entry %0d leaves command 1 at %016h, so the case proves nothing", raised_entry,
+                     u_case.result_of(1)));
+      ok = 1'b0;
+    end
+  endtask
+
+  task automatic accept_of_next(input longint count);
+    while (u_sched.accept_count == count)
+      @(negedge clk);
+  endtask
+
+  // Waits for the result transfer of the running command and offers the next one gap edges after it.
+  task automatic offer_next(input logic [31:0] command, input logic [63:0] expected, input string label, input int gap,
+                            output longint result_edge);
+    longint waited;
+    waited = 0;
+    while (!(sch_res_valid && sch_res_ready) && waited < 1_500_000) begin
+      reset_point();
+      waited++;
+    end
+    result_edge = cycle + 1;
+    if (gap > 0) begin
+      repeat (gap - 1)
+        reset_point();
+      issue(command, expected, label);
+    end
+  endtask
+
+  // A rate-table read and then a write of the entry that the command uses most, both held by an
+  // EVALUATE; the next EVALUATE must see the written entry.
+  task automatic held_write_next(input int gap);
+    logic [31:0] command;
+    logic [31:0] data;
+    logic [1:0]  read_resp;
+    logic [1:0]  write_resp;
+    bit          dropped;
+    bit          timed_out;
+    bit          ok;
+    int          read_entry;
+    longint      start;
+    longint      result_edge;
+    string       next_label;
+
+    command = u_case.cmds[1];
+    read_entry = (raised_entry + 1 + roll(TABLE_LINES - 1)) % TABLE_LINES;
+    next_label = $sformatf("EVALUATE offered %0d edges after the result, after the write of entry %0d", gap, raised_entry);
+    $display("held accesses: read of entry %0d and write of entry %0d held by an EVALUATE, next command at gap %0d",
+             read_entry, raised_entry, gap);
+    start = u_sched.accept_count;
+    issue(command, u_case.result_of(1), $sformatf("EVALUATE holding the write of entry %0d", raised_entry));
+    accept_of_next(start);
+    if (gap == 0)
+      issue(command, u_variant.result_of(1), next_label);
+    cycles(50);
+    u_axi.read_start(table_address(read_entry));
+    cycles(8);
+    u_axi.write_start(table_address(raised_entry), u_variant.rate_table[raised_entry], 4'hF);
+    cycles(8);
+    if (sch_res_valid || u_sched.result_count == u_sched.accept_count)
+      fail("the EVALUATE ended before the rate-table accesses were presented, so the case was not met");
+    offer_next(command, u_variant.result_of(1), next_label, gap, result_edge);
+    u_axi.read_finish(data, read_resp, dropped, timed_out);
+    u_axi.write_finish(write_resp, dropped, timed_out);
+    accept_of_next(start + 1);
+    $display("held accesses: result at edge %0d, read taken at %0d and answered at %0d, write taken at %0d and answered at %0d, next command taken at %0d",
+             result_edge, u_axi.rd_ar_edge, u_axi.rd_r_edge, u_axi.wr_aw_edge > u_axi.wr_w_edge ? u_axi.wr_aw_edge : u_axi.wr_w_edge,
+             u_axi.wr_b_edge, u_sched.accept_edge);
+    if (read_resp != RESP_OKAY || data != u_case.rate_table[read_entry])
+      fail($sformatf("held read of entry %0d gave %08h, response %0d, expected %08h", read_entry, data, read_resp,
+                     u_case.rate_table[read_entry]));
+    if (write_resp != RESP_OKAY)
+      fail($sformatf("held write of entry %0d answered %0d", raised_entry, write_resp));
+    if (u_axi.rd_r_edge + 8 < result_edge || u_axi.wr_b_edge + 8 < result_edge)
+      fail($sformatf("a held rate-table access was answered at edge %0d/%0d during the search (result at %0d)",
+                     u_axi.rd_r_edge, u_axi.wr_b_edge, result_edge));
+    wait_all(1_500_000, ok);
+    write_reg(table_address(raised_entry), u_case.rate_table[raised_entry]);
+  endtask
+
+  // A read of RESULT_0 held by a SEARCH; the R beat must carry that search's entry 0 even when
+  // the next command, whose acceptance empties the list, comes right after the result.
+  task automatic held_results_read_next(input int gap);
+    logic [31:0] command;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          dropped;
+    bit          timed_out;
+    bit          ok;
+    longint      start;
+    longint      result_edge;
+    string       next_label;
+
+    command = u_case.cmds[2];
+    expected = u_case.entry_of(2, 0)[31:0];
+    if (expected == 32'h0)
+      fail("ranked entry 0 of the SEARCH reads zero in the case, so the check proves nothing");
+    next_label = $sformatf("SEARCH offered %0d edges after the result of a SEARCH with a held results read", gap);
+    $display("held accesses: RESULT_0 read held by a SEARCH, next command at gap %0d", gap);
+    start = u_sched.accept_count;
+    issue(command, u_case.result_of(2), "SEARCH holding a read of RESULT_0");
+    accept_of_next(start);
+    if (gap == 0)
+      issue(command, u_case.result_of(2), next_label);
+    cycles(20);
+    u_axi.read_start(ADDR_RESULT);
+    cycles(8);
+    if (sch_res_valid || u_sched.result_count == u_sched.accept_count)
+      fail("the SEARCH ended before the RESULT_0 read was presented, so the case was not met");
+    offer_next(command, u_case.result_of(2), next_label, gap, result_edge);
+    u_axi.read_finish(data, resp, dropped, timed_out);
+    accept_of_next(start + 1);
+    $display("held accesses: result at edge %0d, read taken at %0d and answered at %0d with %08h, next command taken at %0d",
+             result_edge, u_axi.rd_ar_edge, u_axi.rd_r_edge, data, u_sched.accept_edge);
+    if (resp != RESP_OKAY || data != expected)
+      fail($sformatf("held RESULT_0 read gave %08h, response %0d, expected the finished search's %08h (next command at gap %0d, taken at edge %0d)",
+                     data, resp, expected, gap, u_sched.accept_edge));
+    if (u_axi.rd_r_edge + 8 < result_edge)
+      fail($sformatf("the held results read was answered at edge %0d during the search (result at %0d)", u_axi.rd_r_edge,
+                     result_edge));
+    wait_all(1_500_000, ok);
+  endtask
+
+  task automatic run_held_next(input string part);
+    bit ok;
+    open_port_case(ok);
+    if (!ok)
+      return;
+    open_variant(ok);
+    if (!ok)
+      return;
+    if (part == "" || part == "write")
+      for (int gap = 0; gap < 2; gap++)
+        held_write_next(gap);
+    if (part == "" || part == "read")
+      for (int gap = 0; gap < 4; gap++)
+        held_results_read_next(gap);
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test));
     if (test == "ordering" || test.substr(0, 4) == "reset")
       case_name = "remove_high";
+    if (test.substr(0, 10) == "reset_ports" || test.substr(0, 8) == "held_next")
+      case_name = "back_to_back";
+    trace = $test$plusargs("trace");
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
@@ -1536,16 +2037,24 @@ module srp_tb;
     u_axi.rng = next_random(seed ^ 32'h3c6ef372);
     power_up();
     case (test)
-      "workload":    run_workload();
-      "bist":        run_bist();
-      "numeric":     run_numeric("corr_pool,corr_repeat,stress");
-      "corners":     run_numeric("large_a,seq_corners,round_edges,short_energy,cancel_search,real_power");
-      "axi":         run_axi();
-      "ordering":    run_ordering();
-      "reset_core":  run_reset_core();
-      "reset_axi":   run_reset_axi();
-      "reset_short": run_reset_short();
-      default:       fail({"unknown test ", test});
+      "workload":           run_workload();
+      "bist":               run_bist();
+      "numeric":            run_numeric("corr_pool,corr_repeat,stress");
+      "corners":            run_numeric("large_a,seq_corners,round_edges,short_energy,cancel_search,real_power");
+      "axi":                run_axi();
+      "ordering":           run_ordering();
+      "reset_core":         run_reset_core();
+      "reset_axi":          run_reset_axi();
+      "reset_short":        run_reset_short();
+      "reset_ports":        run_reset_ports("");
+      "reset_ports_gram":   run_reset_ports("gram");
+      "reset_ports_result": run_reset_ports("result");
+      "reset_ports_beats":  run_reset_ports("beats");
+      "reset_ports_once":   run_reset_ports("once");
+      "held_next":          run_held_next("");
+      "held_next_write":    run_held_next("write");
+      "held_next_read":     run_held_next("read");
+      default:              fail({"unknown test ", test});
     endcase
     finish_run();
   end

@@ -33,8 +33,10 @@ module srp_tb_monitor (
   int errors = 0;
 
   // REFERENCE RESET SYNCHRONIZERS
-  // Stage n is high after the n-th edge of the domain's own clock that sampled the reset low;
-  // stage 4 is stage 3 one cycle later, the cycle in which the readies are still low after release.
+  // Stage n is high after the n-th edge of the domain's own clock that sampled the reset low.
+  // The port readies and valids are low while stage 2, 3 or 4 is high: from the second edge
+  // with the reset low until one cycle after the logic behind them leaves reset (stage 4 is
+  // stage 3 one cycle later).
   logic [4:1] core_stage = 4'hF;
   logic [4:1] axi_stage = 4'hF;
   logic       axi_stage3_before = 1'b1;   // axi_stage[3] one clk cycle ago
@@ -88,9 +90,9 @@ module srp_tb_monitor (
     gram_fire = gram_valid && gram_ready;
     command_fire = sch_cmd_valid && sch_cmd_ready;
     result_fire = sch_res_valid && sch_res_ready;
-    core_blocked = core_stage[3] || core_stage[4];
+    core_blocked = |core_stage[4:2];
     core_deep = core_stage[3] && core_stage[4];
-    axi_blocked = axi_stage[3] || axi_stage[4];
+    axi_blocked = |axi_stage[4:2];
     axi_deep = axi_stage[3] && axi_stage3_before;
     if (!core_stage[1] && |core_stage[4:2])
       irregular_until = edge_number + 8;
@@ -98,17 +100,18 @@ module srp_tb_monitor (
     if (enable) begin
       // CORE PORTS IN RESET
       if (core_blocked && gram_ready)
-        error("gram_ready is high while the core domain is in reset or in its first cycle after it");
+        error($sformatf("gram_ready is high from the second edge of a core reset to the first cycle after it (core stages %b)", core_stage));
       if (core_blocked && sch_cmd_ready)
-        error("sch_cmd_ready is high while the core domain is in reset or in its first cycle after it");
+        error($sformatf("sch_cmd_ready is high from the second edge of a core reset to the first cycle after it (core stages %b)", core_stage));
       if (core_blocked && sch_res_valid)
-        error("sch_res_valid is high while the core domain is in reset or in its first cycle after it");
+        error($sformatf("sch_res_valid is high from the second edge of a core reset to the first cycle after it (core stages %b)", core_stage));
       if (axi_deep && sch_cmd_ready)
         error($sformatf("sch_cmd_ready is high during an AXI reset (AXI reset stages %b, axi_rst_n %0d)", axi_stage, axi_rst_n));
 
       // AXI PORTS IN RESET
       if (axi_phase && axi_blocked && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
-        error("an AXI ready or valid is high while the AXI domain is in reset or in its first cycle after it");
+        error($sformatf("an AXI ready or valid is high from the second clk_axi edge of an AXI reset to the first cycle after it (AXI stages %b; awready %0d wready %0d arready %0d bvalid %0d rvalid %0d)",
+                       axi_stage, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
       if (axi_phase && core_deep && ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready)))
         error("an AXI access is accepted during a core reset");
 
