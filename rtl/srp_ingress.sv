@@ -17,6 +17,7 @@ module srp_ingress (
   output logic [63:0] gram_wr_data
 );
 
+  logic ready;
   logic transfer;
   logic set_open;
   logic set_open_next;
@@ -32,14 +33,17 @@ module srp_ingress (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      gram_ready <= 1'b0;
+      ready <= 1'b0;
       set_open <= 1'b0;
     end
     else begin
-      gram_ready <= ready_next;
+      ready <= ready_next;
       set_open <= set_open_next;
     end
   end
+
+  // The second reset stage closes the port at once, since the register would fall only with the third.
+  assign gram_ready = ready & port_enable;
 
   // WRITE BUS
   // Tone group t lands in bank t / 4 at address (t mod 4) * 64 + word, which is the low index byte.
@@ -61,6 +65,6 @@ module srp_ingress (
   end
 
   // IDLE
-  assign ingress_idle = ~gram_ready & ~set_open & ~gram_wr_valid;
+  assign ingress_idle = ~ready & ~set_open & ~gram_wr_valid;
 
 endmodule

@@ -46,7 +46,9 @@ module srp_regs #(
   output logic         res_req,
   output logic [4:0]   res_addr,
   input  logic         res_ack,
-  input  logic [31:0]  res_rdata
+  input  logic [31:0]  res_rdata,
+  output logic         core_write_waiting,
+  output logic         core_read_waiting
 );
 
   localparam logic [1:0]  OKAY = 2'd0;
@@ -70,6 +72,18 @@ module srp_regs #(
       merged[8*b +: 8] = strobe[b] ? data[8*b +: 8] : previous[8*b +: 8];
     return merged;
   endfunction
+
+  // CORE RESET
+  // A core reset that the first stage samples once lowers the core's second stage for one clk cycle, which a clk_axi
+  // edge can miss. A clk register stretches it to two cycles, which always span one clk_axi edge.
+  logic core_enable_last;
+  logic core_ready;
+
+  always_ff @(posedge clk) begin
+    core_enable_last <= core_enable;
+  end
+
+  assign core_ready = core_enable & core_enable_last;
 
   // HANDSHAKES
   logic aw_handshake;
@@ -128,18 +142,27 @@ module srp_regs #(
   // READIES
   // Both resets close the ports one cycle before their logic resets, and the core reset closes them because an
   // accepted table or results access could not be carried out.
+  logic awready;
+  logic wready;
+  logic arready;
+
   always_ff @(posedge clk_axi) begin
     if (rst) begin
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_arready <= 1'b0;
+      awready <= 1'b0;
+      wready <= 1'b0;
+      arready <= 1'b0;
     end
     else begin
-      s_axi_awready <= port_enable & core_enable & ~aw_held_next;
-      s_axi_wready <= port_enable & core_enable & ~w_held_next;
-      s_axi_arready <= port_enable & core_enable & ~ar_held_next;
+      awready <= port_enable & core_ready & ~aw_held_next;
+      wready <= port_enable & core_ready & ~w_held_next;
+      arready <= port_enable & core_ready & ~ar_held_next;
     end
   end
+
+  // The second reset stage closes every ready and valid at once, since their registers would fall only with the third.
+  assign s_axi_awready = awready & port_enable;
+  assign s_axi_wready = wready & port_enable;
+  assign s_axi_arready = arready & port_enable;
 
   // ADDRESS DECODE
   logic [13:0] write_word;
@@ -213,12 +236,16 @@ module srp_regs #(
   assign pick_read = read_pending & read_core & ~pick_write;
 
   // A request starts only after both acknowledges have fallen, which an AXI reset in mid-handshake may leave high.
-  assign core_write_start = (core_state == CORE_IDLE) & pick_write & core_enable & acks_low;
-  assign core_read_start = (core_state == CORE_IDLE) & pick_read & core_enable & acks_low;
+  assign core_write_start = (core_state == CORE_IDLE) & pick_write & core_ready & acks_low;
+  assign core_read_start = (core_state == CORE_IDLE) & pick_read & core_ready & acks_low;
 
-  assign core_write_done = (core_state == CORE_WAIT) & ~core_for_read & (core_ack | ~core_enable);
-  assign core_read_done = (core_state == CORE_WAIT) & core_for_read & (core_ack | ~core_enable);
-  assign core_resp = core_enable ? OKAY : SLVERR;
+  assign core_write_done = (core_state == CORE_WAIT) & ~core_for_read & (core_ack | ~core_ready);
+  assign core_read_done = (core_state == CORE_WAIT) & core_for_read & (core_ack | ~core_ready);
+  assign core_resp = core_ready ? OKAY : SLVERR;
+
+  // Accepted accesses not yet carried out on the core side
+  assign core_write_waiting = (write_pending & write_core) | ((core_state == CORE_WAIT) & ~core_for_read);
+  assign core_read_waiting = (read_pending & read_core) | ((core_state == CORE_WAIT) & core_for_read);
 
   // The held AXI address and data stay stable until the response handshake, which comes after the acknowledge, so
   // they drive the core port directly.
@@ -253,7 +280,7 @@ module srp_regs #(
           end
         end
         CORE_WAIT: begin
-          if (core_ack | ~core_enable) begin
+          if (core_ack | ~core_ready) begin
             core_state <= CORE_RELEASE;
             tbl_req <= 1'b0;
             res_req <= 1'b0;
@@ -330,32 +357,36 @@ module srp_regs #(
   end
 
   // WRITE RESPONSE
+  logic bvalid;
+
+  assign s_axi_bvalid = bvalid & port_enable;
+
   always_ff @(posedge clk_axi) begin
     if (rst) begin
       write_started <= 1'b0;
-      s_axi_bvalid <= 1'b0;
+      bvalid <= 1'b0;
       s_axi_bresp <= OKAY;
     end
     else begin
       if (b_handshake)
         write_started <= 1'b0;
-      else if (write_local | core_write_start | (write_pending & write_core & ~core_enable))
+      else if (write_local | core_write_start | (write_pending & write_core & ~core_ready))
         write_started <= 1'b1;
 
       if (write_local) begin
-        s_axi_bvalid <= port_enable;
+        bvalid <= port_enable;
         s_axi_bresp <= write_local_ok ? OKAY : SLVERR;
       end
-      else if (write_pending & write_core & ~core_enable) begin
-        s_axi_bvalid <= port_enable;
+      else if (write_pending & write_core & ~core_ready) begin
+        bvalid <= port_enable;
         s_axi_bresp <= SLVERR;
       end
       else if (core_write_done) begin
-        s_axi_bvalid <= port_enable;
+        bvalid <= port_enable;
         s_axi_bresp <= core_resp;
       end
       else if (b_handshake | ~port_enable)
-        s_axi_bvalid <= 1'b0;
+        bvalid <= 1'b0;
     end
   end
 
@@ -387,36 +418,40 @@ module srp_regs #(
   end
 
   // READ RESPONSE
+  logic rvalid;
+
+  assign s_axi_rvalid = rvalid & port_enable;
+
   always_ff @(posedge clk_axi) begin
     if (rst) begin
       read_started <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+      rvalid <= 1'b0;
       s_axi_rresp <= OKAY;
       s_axi_rdata <= '0;
     end
     else begin
       if (s_axi_rvalid & s_axi_rready)
         read_started <= 1'b0;
-      else if (read_local | core_read_start | (read_pending & read_core & ~core_enable))
+      else if (read_local | core_read_start | (read_pending & read_core & ~core_ready))
         read_started <= 1'b1;
 
       if (read_local) begin
-        s_axi_rvalid <= port_enable;
+        rvalid <= port_enable;
         s_axi_rresp <= read_local_ok ? OKAY : SLVERR;
         s_axi_rdata <= local_rdata;
       end
-      else if (read_pending & read_core & ~core_enable) begin
-        s_axi_rvalid <= port_enable;
+      else if (read_pending & read_core & ~core_ready) begin
+        rvalid <= port_enable;
         s_axi_rresp <= SLVERR;
         s_axi_rdata <= '0;
       end
       else if (core_read_done) begin
-        s_axi_rvalid <= port_enable;
+        rvalid <= port_enable;
         s_axi_rresp <= core_resp;
-        s_axi_rdata <= ~core_enable ? 32'd0 : core_for_table ? tbl_rdata : res_rdata;
+        s_axi_rdata <= ~core_ready ? 32'd0 : core_for_table ? tbl_rdata : res_rdata;
       end
       else if ((s_axi_rvalid & s_axi_rready) | ~port_enable)
-        s_axi_rvalid <= 1'b0;
+        rvalid <= 1'b0;
     end
   end
 

@@ -5,6 +5,7 @@ module srp_seq #(
   input  logic             clk,
   input  logic             rst,
   input  logic             port_enable,
+  input  logic             result_enable,
   input  logic             test_mode,
   input  logic             sch_cmd_valid,
   output logic             sch_cmd_ready,
@@ -47,6 +48,8 @@ module srp_seq #(
   input  logic [4:0]       res_addr,
   output logic             res_ack,
   output logic [31:0]      res_rdata,
+  input  logic             axi_write_waiting,
+  input  logic             axi_read_waiting,
   input  logic             bist_mode,
   input  logic             bist_ce,
   input  logic             bist_we,
@@ -125,13 +128,36 @@ module srp_seq #(
   logic        ready;
   logic        held;
   logic        accept;
+  logic        result_valid;
   logic        result_taken;
+  logic        drain_write;
+  logic        drain_read;
+  logic        drain_write_next;
+  logic        drain_read_next;
   logic [31:0] command;
 
   assign sch_cmd_ready = ready & port_enable;
+  assign sch_res_valid = result_valid & result_enable;
   assign accept = sch_cmd_valid & sch_cmd_ready;
   assign result_taken = sch_res_valid & sch_res_ready;
   assign busy = held;
+
+  // HELD ACCESSES
+  // A rate-table or results access that waits through a search is carried out before the next command is accepted,
+  // because that command's acceptance empties the ranked list and its search would hold the access again.
+  assign drain_write_next = (search_active | drain_write) & axi_write_waiting;
+  assign drain_read_next = (search_active | drain_read) & axi_read_waiting;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_write <= 1'b0;
+      drain_read <= 1'b0;
+    end
+    else begin
+      drain_write <= drain_write_next;
+      drain_read <= drain_read_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -155,7 +181,7 @@ module srp_seq #(
       else if (result_taken) begin
         held <= 1'b0;
       end
-      ready <= !(accept || (held && !result_taken));
+      ready <= !(accept || (held && !result_taken) || drain_write_next || drain_read_next);
     end
   end
 
@@ -311,7 +337,7 @@ module srp_seq #(
       rank_insert <= 1'b0;
       rank_read <= 1'b0;
       rank_index <= '0;
-      sch_res_valid <= 1'b0;
+      result_valid <= 1'b0;
       sch_res_data <= '0;
     end
     else begin
@@ -569,7 +595,7 @@ module srp_seq #(
           if (rank_idle && !rank_insert) begin
             if (rank_count == '0) begin
               sch_res_data <= '0;
-              sch_res_valid <= 1'b1;
+              result_valid <= 1'b1;
               state <= SEQ_RESULT;
             end
             else begin
@@ -583,14 +609,14 @@ module srp_seq #(
         SEQ_FETCH: begin
           if (rank_read_done) begin
             sch_res_data <= rank_data;
-            sch_res_valid <= 1'b1;
+            result_valid <= 1'b1;
             state <= SEQ_RESULT;
           end
         end
 
         default: begin
           if (result_taken) begin
-            sch_res_valid <= 1'b0;
+            result_valid <= 1'b0;
             search_active <= 1'b0;
             state <= SEQ_IDLE;
           end
