@@ -237,6 +237,8 @@ dict for {name figures} $leaves {
     $iterm connect $net
   }
   if {$skew_round > 1} {
+    # The edit leaves the arrivals stale until a slack query updates the timer.
+    sta::worst_slack_cmd max
     set after 0.0
     foreach pin $clock_pins {
       set after [expr {max($after, [skew_arrival $pin])}]
