@@ -35,7 +35,7 @@ M4 (west and east edges) and M5 (south edge). The supply pins are the M9 straps.
        the south macro row
      - M5
    * - top
-     - ``VDD`` and ``VSS``, 13 straps each
+     - 54 ``VDD`` and 55 ``VSS`` straps
      - M9
 
 The pin order file (views/srp_top.pins) lists every pin with its edge, its centre along that edge in um from the
