@@ -113,13 +113,17 @@ The SoC needs no synchronizer of its own. Each pin's route inside the block is b
      - alone, it
    * - ``rst_n``
      - 2 ns (two ``clk`` cycles)
-     - discards the open Gram set, a command and its search, and any result not taken. The AXI4-Lite readies for
-       the rate table and the results fall, and an accepted access to them is answered with SLVERR. Registers in the
-       AXI domain keep their values.
+     - discards the open Gram set, a command and its search, and any result not taken. It clears PERF, empties the
+       ranked list (ranked count 0), and clears ``bist_done``, ``bist_fail`` and BIST_MAP. The AXI4-Lite readies
+       fall, and an accepted access to the rate table or the results is answered with SLVERR. Registers in the AXI
+       domain keep their values.
    * - ``axi_rst_n``
      - 4 ns (two ``clk_axi`` cycles)
-     - returns every register to its reset value and drops any access in progress. ``sch_cmd_ready`` stays low. A
-       running search finishes with the register copies that it took.
+     - returns A_REG, NOISE, MOVE_LIMIT, MCS_THR_k and STATUS.bad_opcode to their reset values, and drops any access
+       in progress. PERF, BIST_MAP and the other STATUS fields keep following the core. ``sch_cmd_ready`` is low from
+       the second ``clk_axi`` edge with ``axi_rst_n`` low until the AXI domain leaves reset, and a command taken
+       before that edge copies the values from before the reset. A running search finishes with the register copies
+       that it took.
 
 At power-up ``rst_n`` must be released at least four ``clk`` cycles before ``axi_rst_n``, so that ``clk_axi`` has a
 defined phase when the AXI domain leaves reset. The ports carry unknown values until the second edge of their
@@ -165,8 +169,9 @@ With ``bist_mode`` high, a rising edge of ``bist_start`` (registered) starts one
 parallel, with solid backgrounds of zeros and ones. ``bist_done`` rises at the end, and ``bist_fail`` with it if any
 compare failed. Both are sticky until the next start and also read as STATUS[1] and STATUS[2]. BIST_MAP (0x0060)
 gives the failing macros of the last march: bits 0 to 7 the Gram banks, 8 to 15 the inverse macros, 16 the rate
-table and 17 the results macro. A march takes 2,570 ``clk`` cycles (testbench run ``bist``, trial-12 sign-off), against a limit
-of 30,000.
+table and 17 the results macro. A core reset clears PERF, empties the ranked list (ranked count 0), and clears
+``bist_done``, ``bist_fail`` and BIST_MAP. A march takes 2,570 ``clk`` cycles (testbench run ``bist``, trial-12 sign-off), against
+a limit of 30,000.
 
 BIST overwrites every macro. After a march the SoC writes the rate table and every Gram set again before the next
 search, and the ranked results read zero or stale data until then.

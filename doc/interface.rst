@@ -323,6 +323,7 @@ Where requests can meet on one address or resource, the outcome is:
    * - AXI access during a core reset
      - not accepted; one already accepted is answered with SLVERR
    * - command during an AXI reset
-     - not accepted (``sch_cmd_ready`` low)
+     - not accepted from the second ``clk_axi`` edge with ``axi_rst_n`` low until the AXI domain leaves reset
+       (``sch_cmd_ready`` low); a command taken before that edge copies the values from before the reset
    * - BIST mode during a search
      - not allowed; ``bist_mode`` must change only while idle

@@ -349,11 +349,14 @@ Resets
 - The minimum reset length is two cycles of the domain's own clock (2 ns for ``rst_n``, 4 ns for ``axi_rst_n``):
   the first stage then samples the reset at least once, and one synchronous reset edge clears every pipeline.
 - A core reset alone discards the open Gram set, a command and its search, and any result not taken. The sounding
-  engine must write the set again. AXI4-Lite readies for the rate table and the results fall with the core reset, and an
-  access already accepted is answered with SLVERR. Registers in the AXI domain keep their values.
-- An AXI reset alone returns every register to its reset value and drops any access in progress. ``sch_cmd_ready``
-  stays low while it lasts, so no command copies registers that are being reset. A search already running finishes
-  with the shadows that it copied.
+  engine must write the set again. It clears PERF, empties the ranked list (ranked count 0), and clears
+  ``bist_done``, ``bist_fail`` and BIST_MAP. The AXI4-Lite readies fall with the core reset, and a rate-table or results access already accepted is
+  answered with SLVERR. Registers in the AXI domain keep their values.
+- An AXI reset alone returns A_REG, NOISE, MOVE_LIMIT, MCS_THR_k and STATUS.bad_opcode to their reset values, and
+  drops any access in progress. PERF, BIST_MAP and the other STATUS fields keep following the core. A command is not
+  accepted from the second ``clk_axi`` edge with ``axi_rst_n`` low until the AXI domain leaves reset
+  (``sch_cmd_ready`` low), so no command copies registers that are being reset. A command taken before that edge
+  copies the values from before the reset. A search already running finishes with the shadows that it copied.
 - At power-up, ``rst_n`` must be released at least four ``clk`` cycles before ``axi_rst_n``, so that ``clk_axi`` has a
   defined phase while the AXI domain leaves reset.
 - Every register starts in an unknown state at power-up, and the resets are synchronous, so the ports carry that
@@ -365,7 +368,8 @@ Memory BIST
 
 - ``bist_mode`` hands every macro to the BIST controller. A rising edge of ``bist_start`` (registered) starts one
   March C- pass (10N) over all 18 macros in parallel, each at its own depth, with solid data backgrounds of all zeros
-  and all ones. ``bist_done`` and ``bist_fail`` are sticky until the next start.
+  and all ones. ``bist_done`` and ``bist_fail`` are sticky until the next start. A core reset clears them and
+  BIST_MAP.
 - The march takes 10 x 256 cycles plus the pipeline, about 2,600 cycles, against a limit of 30,000.
 - Each collar adds one mux to every macro input (the two-port write mask in two 32-bit halves) and nothing in series
   on read data, which feeds its functional register and the comparator side by side. The broadcast address and control
