@@ -225,7 +225,7 @@ AXI4-Lite
 
 AXI4-Lite slave on ``clk_axi``, 16-bit byte addresses, 32-bit data, no PROT. Write address and data are accepted
 independently; a write is carried out when both are held, and answered with one B beat. Reads are answered with one
-R beat. One access of each kind is outstanding at a time. OKAY is 0, SLVERR is 2.
+R beat. One access of each kind is outstanding at a time. OKAY is 0, SLVERR is 2. Address bits [1:0] are ignored.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -245,10 +245,11 @@ R beat. One access of each kind is outstanding at a time. OKAY is 0, SLVERR is 2
      - RO
      - 0
      - [15:0] cycles of the longest move of the last command whose group had eight members before or after it,
-       from ``move_valid`` to the end of its score; [31:16] number of moves of the last command, undos included
+       from ``move_valid`` to the end of its score, 0 if the last command made no such move; [31:16] number of moves
+       of the last command, undos included
    * - 0x0004
      - STATUS
-     - RO
+     - RO; a write of 1 to [3] clears bad_opcode, and a write to STATUS is answered OKAY
      - 0
      - [0] busy (a command is held), [1] bist_done, [2] bist_fail, [3] bad_opcode (sticky, cleared by a write of 1),
        [12:8] ranked count
@@ -286,10 +287,11 @@ R beat. One access of each kind is outstanding at a time. OKAY is 0, SLVERR is 2
      - RESULT_r
      - RO
      - none
-     - ranked entry r, bits [31:0] at +0 and [63:32] at +4
+     - ranked entry r, bits [31:0] at +0 and [63:32] at +4; entries at or above the ranked count read zero
 
-Register writes honor WSTRB byte by byte. An address outside the map, a write to a read-only register, or a rate-table
-write with WSTRB other than 0xF is answered with SLVERR and changes nothing.
+Register writes honor WSTRB byte by byte. Bits outside a register's fields read as zero and ignore writes. An address
+outside the map, a write to a read-only register, or a rate-table write with WSTRB other than 0xF is answered with
+SLVERR at once, also during a search, and changes nothing.
 
 An RF register holds the mantissa in [31:8] and the exponent in [7:0]. Software writes normalized values and a > 0.
 
