@@ -173,8 +173,8 @@ table and 17 the results macro. A core reset clears PERF, empties the ranked lis
 ``bist_done``, ``bist_fail`` and BIST_MAP. A march takes 2,570 ``clk`` cycles (testbench run ``bist``, trial-12 sign-off), against
 a limit of 30,000.
 
-BIST overwrites every macro. After a march the SoC writes the rate table and every Gram set again before the next
-search, and the ranked results read zero or stale data until then.
+BIST overwrites every macro. After a march the SoC writes the rate table and the Gram words of every tone group
+again before the next search, and the ranked results read zero or stale data until then.
 
 Scan
 ----

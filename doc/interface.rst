@@ -168,8 +168,8 @@ Gram ingress
 
 - A transfer happens in a cycle with ``gram_valid`` and ``gram_ready`` both high. ``gram_valid`` and the payload must
   be held until the transfer.
-- A set is a run of writes that ends with a write whose ``gram_index[15]`` is set. Its words may come in any order, and
-  a word may be written more than once; the last value counts.
+- A set is a run of writes that ends with a write whose ``gram_index[15]`` is set. A set may hold words of any tone
+  groups. Its words may come in any order, and a word may be written more than once; the last value counts.
 - ``gram_ready`` is low during a search, in BIST mode, during a core reset and for one cycle before it, and, with a
   command waiting, from the cycle after the last word of the open set.
 - Writes to a tone group land before any later search reads it. A Gram word written during a search is never seen by
@@ -307,25 +307,33 @@ Where requests can meet on one address or resource, the outcome is:
      - outcome
    * - Gram set open when a command arrives
      - the command waits until the set's last word, then is granted; no search reads a partial set
-   * - command and Gram write in the same cycle
-     - the write belongs to the open set or opens one; the command waits for that set
+   * - command and Gram write in the same cycle or the next
+     - the write belongs to the open set or opens one; the command waits for that set and for no later one
    * - command in the cycle after the last word of a set
      - the set completes; the command is granted once the ingress pipeline is empty
    * - Gram write during a search
      - ``gram_ready`` is low, so it waits until the result is taken
    * - configuration write during a search
-     - the search keeps the shadows copied at acceptance; the write takes effect at the next command
+     - the search keeps the shadows copied at acceptance; the write takes effect at the next command; a write
+       reaches the shadows of a command accepted after its B beat is offered, and a command accepted earlier copies
+       the old value
    * - rate-table access during a search
      - held (no AXI ready or response) until the search ends, then carried out
    * - results access during a search
      - held until the search ends, then carried out
+   * - results read and the acceptance of a command
+     - the read returns the entry from before the list is emptied, or zero; if it reaches the core after the next
+       search has started, it is held and returns that search's entry; the order is free
    * - rate-table write and read of the same entry
      - carried out in the order of their AXI handshakes; a write and a read in the same ``clk_axi`` cycle: the write
        first
    * - AXI access during a core reset
-     - not accepted; one already accepted is answered with SLVERR
+     - not accepted; a rate-table or results access already accepted is answered with SLVERR; a rate-table write
+       answered SLVERR because of a core reset, or dropped by an AXI reset, may or may not have been carried out
    * - command during an AXI reset
      - not accepted from the second ``clk_axi`` edge with ``axi_rst_n`` low until the AXI domain leaves reset
        (``sch_cmd_ready`` low); a command taken before that edge copies the values from before the reset
    * - BIST mode during a search
      - not allowed; ``bist_mode`` must change only while idle
+   * - command, rate-table or results access in BIST mode
+     - answered; the result and the read data are undefined, and a rate-table write may be lost

@@ -124,7 +124,7 @@ a unit of log2 (0.26 dB), which is under the width of one table bin.
 Gram memory map
 ---------------
 
-A tone group's Gram set is 64 words of 64 bits, written by the sounding engine through the ingress.
+A tone group holds 64 Gram words of 64 bits, written by the sounding engine through the ingress.
 
 - Word w in 0 to 59 holds the cross-correlations number 2w (bits [31:0]) and 2w + 1 (bits [63:32]).
   Pair number p enumerates (i, j) with i < j in row order: (0,1), (0,2), ..., (0,15), (1,2), ..., (14,15),
@@ -317,8 +317,9 @@ Interfaces and ordering
 
 - The Gram banks are single-port, so one arbiter grants them either to the ingress or to a search. A waiting command is
   granted only when no set is open and the ingress pipeline is empty, so a search reads complete sets only. With a
-  command waiting, ``gram_ready`` falls in the cycle after the last word of the open set, so a command waits at most
-  for the set that is open in the cycle after it is registered.
+  command waiting, ``gram_ready`` falls in the cycle after the last word of the open set. A Gram write in the cycle
+  of a command's acceptance or in the next belongs to the open set or opens one, and the command waits for that set
+  and for no later one.
 - Commands are taken one at a time; ``sch_cmd_ready`` stays low from acceptance until the result is taken.
 - Every register that a search reads (A_REG, NOISE, MCS_THR, MOVE_LIMIT) is copied to a shadow when the command is
   accepted, so a write during a search takes effect at the next command.
@@ -378,8 +379,8 @@ Memory BIST
   front of the macro stays scan-testable.
 - In ``test_mode`` the collar holds the macro's write enables low, so that contents preloaded by a BIST pass stay known
   during scan shift and capture, and the logic behind the read data sees known values.
-- BIST overwrites all 18 macros. After it, the rate table and every Gram set must be written again before the next
-  search, and the ranked results read zero or stale data.
+- BIST overwrites all 18 macros. After it, the rate table and the Gram words of every tone group must be written
+  again before the next search, and the ranked results read zero or stale data.
 
 Scan
 ----
