@@ -214,7 +214,7 @@ The budget is min(command budget, MOVE_LIMIT). A trial counts against the budget
 trial does not. kmax of 0 or above 8 is taken as 8.
 
 EVALUATE adds the stations of the pool in ascending order, the first eight at most, each as one move, and records
-the final group.
+the final group. kmax and the budget do not apply to it.
 
 SEARCH:
 
@@ -239,7 +239,8 @@ SEARCH:
   command in the results macro at addresses 0 to 15, best first. A group whose score equals a listed one goes after it.
   The list is emptied when a command is accepted. Addresses 16 to 255 are not used.
 - The result is ranked entry 0: bitmap [15:0], MCS of the n-th member in ascending station order in bits
-  [19 + 4n : 16 + 4n] with unused fields zero, and score [63:48]. A command with an empty pool returns zero without a move.
+  [19 + 4n : 16 + 4n] with unused fields zero, and score [63:48]. A command that records no group (an empty pool,
+  or a SEARCH with a budget of 0) returns zero.
 - An unknown opcode returns a zero result without a move, and sets STATUS.bad_opcode.
 
 Schedule and move budget
