@@ -34,6 +34,43 @@ def largest_correlation(gram):
     return float(np.max(correlation))
 
 
+def clipped_sinr(signal, denominator, low, high):
+    with np.errstate(divide="ignore", invalid="ignore"):
+        sinr = np.where(denominator > 0, signal / denominator, np.where(denominator == 0, high, low))
+    return np.clip(np.where(signal > 0, sinr, low), low, high)
+
+
+def sinr_error(block):
+    """Worst SINR error in dB of the last command against double precision, its move and group, and the largest table
+    index difference. A negative denominator counts as an SINR below the table, as the block gives it index 0, and
+    both SINRs are clipped to the rate table's range."""
+    gram = model.gram_matrices(block.gram_sets)
+    a = arith.rf_to_float(block.registers.a)
+    noise = arith.rf_to_float(block.registers.noise)
+    low = 2.0 ** model.TABLE_LOW_LOG2
+    high = 2.0 ** (model.TABLE_LOW_LOG2 + 255 / 8)
+    worst_db = 0.0
+    worst_group = None
+    worst_index = 0
+    for move, entry in enumerate(block.engine.log, 1):
+        stations = [station for station in entry["slots"] if station is not None]
+        if not stations:
+            continue
+        truth_signal, truth_denominator = model.direct_sinr(gram, stations, a, noise)
+        truth_index = model.table_index(truth_signal, truth_denominator)
+        for position, station in enumerate(stations):
+            signal, denominator = np.array(entry["sinr"][station]).T
+            exact = clipped_sinr(signal, denominator, low, high)
+            truth = clipped_sinr(truth_signal[:, position], truth_denominator[:, position], low, high)
+            error = float(np.max(np.abs(10 * np.log10(exact / truth))))
+            if error > worst_db:
+                worst_db = error
+                worst_group = (move, sorted(stations))
+            difference = np.abs(np.array(entry["indices"][station]) - truth_index[:, position])
+            worst_index = max(worst_index, int(np.max(difference)))
+    return worst_db, worst_group, worst_index
+
+
 def pool(seed, ratio_log2, correlation):
     """The corr_pool case with another seed and pair correlation, and a set so that the largest norm is the given
     multiple of a."""
@@ -63,7 +100,7 @@ def main():
             raise SystemExit(f"seed {seed}: {clipped} Gram values do not fit 16 bits")
         block = model.SrpModel(words, registers, gen_cases.rate_table())
         outcome = block.run(model.encode_command(gen_cases.SEARCH, range(gen_cases.STATIONS), 8, arguments.budget))
-        error_db, group, index_difference = block.accuracy()
+        error_db, group, index_difference = sinr_error(block)
 
         # Every group that the search formed must have a positive definite Gram block in every tone group
         groups = {tuple(sorted(station for station in entry["slots"] if station is not None))
