@@ -45,9 +45,52 @@ Number formats
 The Gram data are integers. The inverse spans the whole range from a station with no channel
 (G = 0, so aB = 1 exactly) to G/a of 2^16 and pairs correlated to 0.999, so every stored and internal value
 is a small floating-point number, and every sum is formed exactly in a wide fixed-point accumulator and rounded once.
-The accuracy against double precision holds over that range only. Far outside it, at a regularization of 2^23 with a
-collinear pair (model case ``large_a``), inverse entries fall below the accumulator's unit and the SINR is up to 78 dB
-from double precision, although the RTL still matches the model bit for bit.
+The range holds for Gram blocks that are positive definite once the stations with no channel are left out. Rounding
+a channel's Gram matrix to integer words can leave a block of as many stations as antennas indefinite, the more often
+the smaller the norms, even with no pair near 0.999, and the SINR of such a block has no double-precision value to
+meet.
+
+Over positive definite blocks at G/a = 2^16 the SINR stays close to double precision only while no pair is strongly
+correlated. We measure it with ``python3 model/accuracy.py --correlation C``: 30 pools built as model case
+``corr_pool`` (16 stations, 8 antennas, stations 0 and 1, 3 and 4, 6 and 7, 9 and 10 correlated to C), a set so that
+the largest norm is 2^16 a, and a SEARCH of 24 trials over all 16 stations. The script stops unless every Gram block
+that the searches form is positive definite. The error is the worst over every move, tone group and member, with
+both SINRs clipped to the rate table's range (-12 to 84 dB) and a negative denominator counted as an SINR below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - C
+     - largest pair correlation reached
+     - worst SINR error
+     - largest table index difference
+     - pools above 10 dB
+   * - 0 (no pair correlated)
+     - 0.903
+     - 1.37 dB
+     - 4
+     - 0 of 30
+   * - 0.99
+     - 0.992
+     - 26.3 dB
+     - 70
+     - 10 of 30
+   * - 0.998
+     - 0.9989
+     - 25.5 dB
+     - 68
+     - 22 of 30
+   * - 0.999 (rounding takes some pairs just above the range)
+     - 0.9995
+     - 19.5 dB
+     - 52
+     - 28 of 30
+
+The accuracy against double precision is therefore not met over the whole range. With pairs correlated to 0.99 or
+more at G/a = 2^16, a member's SINR can be up to 26 dB from double precision, which keeps design review row S1 open.
+Far outside the range, at a regularization of 2^23 with a collinear pair (model case ``large_a``), inverse entries
+fall below the accumulator's unit and the SINR is up to 78 dB from double precision, although the RTL still matches
+the model bit for bit.
 
 .. list-table::
    :header-rows: 1
