@@ -115,7 +115,8 @@ The SoC needs no synchronizer of its own. Each pin's route inside the block is b
      - 2 ns (two ``clk`` cycles)
      - discards the open Gram set, a command and its search, and any result not taken. It clears PERF, empties the
        ranked list (ranked count 0), and clears ``bist_done``, ``bist_fail`` and BIST_MAP. The AXI4-Lite readies
-       fall, and an accepted access to the rate table or the results is answered with SLVERR. Registers in the AXI
+       fall, and an accepted access to the rate table or the results is answered with SLVERR, also at the minimum
+       length, because the AXI4-Lite side sees the core reset stretched to two ``clk`` cycles. Registers in the AXI
        domain keep their values.
    * - ``axi_rst_n``
      - 4 ns (two ``clk_axi`` cycles)
@@ -126,9 +127,14 @@ The SoC needs no synchronizer of its own. Each pin's route inside the block is b
        that it took.
 
 At power-up ``rst_n`` must be released at least four ``clk`` cycles before ``axi_rst_n``, so that ``clk_axi`` has a
-defined phase when the AXI domain leaves reset. The ports carry unknown values until the second edge of their
-domain's clock with the reset low, so the scheduler and the AXI master ignore them while in their own reset. The
-readies and valids of a domain fall one cycle before its logic enters reset and rise one cycle after it leaves.
+defined phase when the AXI domain leaves reset.
+
+Every port ready and valid is its register ANDed with the second synchronizer stage of its own domain's reset
+(``gram_ready`` and ``sch_res_valid`` with the core reset's, the AXI4-Lite readies and valids with the AXI reset's,
+and ``sch_cmd_ready`` with both). Each is low from the second edge of its domain's clock with the reset low and
+rises one cycle after the logic behind it leaves reset. Until that second edge at power-up the readies and valids
+are unknown, and the data outputs, ``bist_done`` and ``bist_fail`` until the fourth edge, so the scheduler and the
+AXI master ignore the ports while in their own reset.
 
 Modes
 -----
@@ -202,9 +208,9 @@ levels.
 Port budgets
 ------------
 
-Every functional input is registered at the port and every output comes from a register. The budgets count from the
-block's clock arrival at its port registers, with every input driven by a BUFx2_ASAP7_75t_R and every output loaded
-with 5 fF.
+Every functional input is registered at the port, and every output comes from a register, the readies and valids
+through one AND gate with their domain's reset synchronizer. The budgets count from the block's clock arrival at its
+port registers, with every input driven by a BUFx2_ASAP7_75t_R and every output loaded with 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +292,8 @@ What the models leave out:
 - The early clock-to-output delay. Only the late arc is written, so hold at the SoC's registers behind a block output
   reads optimistic by the spread of that path, about 30 ps at SS, and more on ``sch_cmd_ready``.
 - Paths that start and end outside the block. There are none, because every input is registered and every output
-  comes from a register, so the models hold no combinational arc.
+  comes from a register (the readies and valids through one AND gate with a reset synchronizer flop), so the models
+  hold no combinational arc.
 - The two-cycle AXI4-Lite paths and the bound on the resets. The SoC's SDC states them (see Clock and Resets).
 - The block's credit for clock reconvergence pessimism (CRPR). The block's own port timing counts each budget from a
   reference register inside it, whose clock path shares the trunk with the registers behind the port, and for the

@@ -152,7 +152,10 @@ Ports
      - clk
      - a compare failed, sticky until the next start
 
-Every functional input is registered at the port and every output comes from a register.
+Every functional input is registered at the port, and every output comes from a register. The readies and valids
+(``gram_ready``, ``sch_cmd_ready``, ``sch_res_valid`` and the AXI4-Lite readies and valids) then pass one AND gate
+with the second synchronizer stage of their domain's reset, itself a register, so no path runs from an input to an
+output.
 ``clk_axi`` is internal: an AXI4-Lite master on the SoC side runs on ``clk`` and uses ``axi_phase`` to drive and sample
 the ``s_axi_*`` signals only in the core cycle that ends with a ``clk_axi`` rising edge.
 
@@ -170,8 +173,8 @@ Gram ingress
   be held until the transfer.
 - A set is a run of writes that ends with a write whose ``gram_index[15]`` is set. A set may hold words of any tone
   groups. Its words may come in any order, and a word may be written more than once; the last value counts.
-- ``gram_ready`` is low during a search, in BIST mode, during a core reset and for one cycle before it, and, with a
-  command waiting, from the cycle after the last word of the open set.
+- ``gram_ready`` is low during a search, in BIST mode, from the second ``clk`` edge with ``rst_n`` low until one cycle
+  after the core leaves reset, and, with a command waiting, from the cycle after the last word of the open set.
 - Writes to a tone group land before any later search reads it. A Gram word written during a search is never seen by
   that search.
 
@@ -214,7 +217,11 @@ Result word ``sch_res_data``:
      - score
 
 - ``sch_cmd_ready`` is high when no command is held, the core is out of reset and the AXI domain is out of reset.
-  It falls in the cycle after a transfer.
+  It falls in the cycle after a transfer. After a result is taken, it stays low until every rate-table and results
+  access that the search held has been carried out on the core side (a rate-table write written, a results read's
+  data captured), and the next command is accepted only then. A held access is therefore never overtaken by the
+  next command's search or by its acceptance emptying the ranked list. An access accepted after the search ended
+  does not hold the next command.
 - One result follows each accepted command. ``sch_res_valid`` stays high and the word stays stable until
   ``sch_res_ready`` is seen; the next command is taken after that.
 - A command that arrives during a search or while a Gram set is open waits with ``sch_cmd_ready`` low or, if accepted
@@ -318,9 +325,9 @@ Where requests can meet on one address or resource, the outcome is:
        reaches the shadows of a command accepted after its B beat is offered, and a command accepted earlier copies
        the old value
    * - rate-table access during a search
-     - held (no AXI ready or response) until the search ends, then carried out
+     - held (no AXI ready or response) until the search ends, then carried out before the next command is accepted
    * - results access during a search
-     - held until the search ends, then carried out
+     - held until the search ends, then carried out before the next command is accepted
    * - results read and the acceptance of a command
      - the read returns the entry from before the list is emptied, or zero; if it reaches the core after the next
        search has started, it is held and returns that search's entry; the order is free
@@ -328,8 +335,9 @@ Where requests can meet on one address or resource, the outcome is:
      - carried out in the order of their AXI handshakes; a write and a read in the same ``clk_axi`` cycle: the write
        first
    * - AXI access during a core reset
-     - not accepted; a rate-table or results access already accepted is answered with SLVERR; a rate-table write
-       answered SLVERR because of a core reset, or dropped by an AXI reset, may or may not have been carried out
+     - not accepted, also with a reset at the minimum length; a rate-table or results access already accepted is
+       answered with SLVERR; a rate-table write answered SLVERR because of a core reset, or dropped by an AXI reset,
+       may or may not have been carried out
    * - command during an AXI reset
      - not accepted from the second ``clk_axi`` edge with ``axi_rst_n`` low until the AXI domain leaves reset
        (``sch_cmd_ready`` low); a command taken before that edge copies the values from before the reset

@@ -364,10 +364,12 @@ Interfaces and ordering
   command waiting, ``gram_ready`` falls in the cycle after the last word of the open set. A Gram write in the cycle
   of a command's acceptance or in the next belongs to the open set or opens one, and the command waits for that set
   and for no later one.
-- Commands are taken one at a time; ``sch_cmd_ready`` stays low from acceptance until the result is taken.
+- Commands are taken one at a time. ``sch_cmd_ready`` stays low from acceptance until the result is taken and every
+  AXI4-Lite access that the search held has been carried out.
 - Every register that a search reads (A_REG, NOISE, MCS_THR, MOVE_LIMIT) is copied to a shadow when the command is
   accepted, so a write during a search takes effect at the next command.
-- Rate-table and results accesses from AXI4-Lite are held until the search ends.
+- Rate-table and results accesses from AXI4-Lite are held until the search ends, and carried out before the next
+  command is accepted.
 
 Clocks
 ------
@@ -389,14 +391,21 @@ Resets
 - ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are asynchronous at the pins and
   synchronized in their own domain by three flops in ``srp_reset_sync``. Every other register resets synchronously,
   so all flops can be scan flops.
-- The second synchronizer stage lowers the domain's port readies and valids, so they fall one cycle before the logic
-  behind them enters reset, and they rise one cycle after it leaves.
-- The minimum reset length is two cycles of the domain's own clock (2 ns for ``rst_n``, 4 ns for ``axi_rst_n``):
-  the first stage then samples the reset at least once, and one synchronous reset edge clears every pipeline.
+- Every port ready and valid is its register ANDed with the second synchronizer stage of its own domain's reset:
+  ``gram_ready`` and ``sch_res_valid`` with the core reset's, and ``s_axi_awready``, ``s_axi_wready``,
+  ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` with the AXI reset's on ``clk_axi``. ``sch_cmd_ready`` is
+  ANDed with the second stages of both resets and stays low until the AXI domain's reset is released. Each of them is
+  low from the second edge of its domain's clock with the reset low, one cycle before the logic behind it enters
+  reset, and rises one cycle after that logic leaves reset.
+- The minimum reset length is two cycles of the domain's own clock (2 ns for ``rst_n``, 4 ns for ``axi_rst_n``).
+  The first stage then samples the reset at least once, and one synchronous reset edge clears every pipeline.
+  The AXI4-Lite side sees the core reset stretched to two ``clk`` cycles, so a core reset that the first stage
+  samples only once still lowers the AXI4-Lite readies and answers a rate-table or results access already accepted
+  with SLVERR.
 - A core reset alone discards the open Gram set, a command and its search, and any result not taken. The sounding
   engine must write the set again. It clears PERF, empties the ranked list (ranked count 0), and clears
-  ``bist_done``, ``bist_fail`` and BIST_MAP. The AXI4-Lite readies fall with the core reset, and a rate-table or results access already accepted is
-  answered with SLVERR. Registers in the AXI domain keep their values.
+  ``bist_done``, ``bist_fail`` and BIST_MAP. The AXI4-Lite readies fall with the core reset, and a rate-table or
+  results access already accepted is answered with SLVERR. Registers in the AXI domain keep their values.
 - An AXI reset alone returns A_REG, NOISE, MOVE_LIMIT, MCS_THR_k and STATUS.bad_opcode to their reset values, and
   drops any access in progress. PERF, BIST_MAP and the other STATUS fields keep following the core. A command is not
   accepted from the second ``clk_axi`` edge with ``axi_rst_n`` low until the AXI domain leaves reset
@@ -404,9 +413,10 @@ Resets
   copies the values from before the reset. A search already running finishes with the shadows that it copied.
 - At power-up, ``rst_n`` must be released at least four ``clk`` cycles before ``axi_rst_n``, so that ``clk_axi`` has a
   defined phase while the AXI domain leaves reset.
-- Every register starts in an unknown state at power-up, and the resets are synchronous, so the ports carry that
-  state until the second edge of the domain's clock with its reset low. The scheduler and the AXI master are in
-  their own power-on reset then and must ignore the ports, as the testbench's models do.
+- Every register starts in an unknown state at power-up, and the resets are synchronous. The readies and valids are
+  therefore unknown until the second edge of their domain's clock with the reset low, and the data outputs,
+  ``bist_done`` and ``bist_fail`` until the fourth. The scheduler and the AXI master are in their own power-on reset
+  then and must ignore the ports, as the testbench's models do.
 
 Memory BIST
 -----------
@@ -734,5 +744,8 @@ AXI access to the core memories
 ``srp_regs`` reaches the rate table (in ``srp_rate``) and the results macro (in ``srp_seq``) through a four-phase
 handshake between the two synchronous clocks: ``req`` (level, ``clk_axi``), ``we``, ``addr``, ``wdata``, held until
 ``ack`` (level, ``clk``) is seen with ``rdata``; ``req`` then falls, and ``ack`` falls after it. The core side
-carries out a request only while no search runs. ``core_reset`` (the core domain's second synchronizer stage, seen in
-``clk_axi``) lowers the AXI readies and answers an access that is waiting with SLVERR.
+carries out a request only while no search runs. After a result is taken, the sequencer keeps ``sch_cmd_ready`` low
+until the requests that the search held have been carried out on the core side (a rate-table write written, a results
+read's data captured). A request that arrives after the search ended does not hold the next command. ``core_reset``
+(the core domain's second synchronizer stage, stretched to two ``clk`` cycles so that a ``clk_axi`` edge always
+samples it) lowers the AXI readies and answers an access that is waiting with SLVERR.
