@@ -140,7 +140,7 @@ ir-estimate` judges a power grid before routing.
 |---|---|
 | rtl/ | SystemVerilog, one module a file |
 | tb/ | top-level testbench, scan shift bench, four-state check bench, macro simulation models |
-| model/ | bit-exact reference model and case generator |
+| model/ | bit-exact reference model, case generator and accuracy measurement against double precision |
 | tests/cases/ | test cases written by model/gen_cases.py, and the damaged inputs of the own checks |
 | constraints/ | one SDC for each mode, and the flow's SDC |
 | flow/ | ORFS settings by stage, floorplan generator, pins, power grid, scan, clock tree and routing hooks |
