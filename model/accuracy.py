@@ -92,7 +92,8 @@ def main():
     parser.add_argument("--budget", type=int, default=24)
     arguments = parser.parse_args()
 
-    worst = (0.0, None)
+    worst_db = 0.0
+    worst_seed = None
     for seed in range(arguments.seeds):
         gram, registers = pool(seed, arguments.ratio_log2, arguments.correlation)
         words, clipped = gen_cases.quantize(gram)
@@ -112,12 +113,15 @@ def main():
                                      "positive definite")
 
         clamped = block.monitor.events["s clamped to a"]
-        print(f"seed {seed}: worst SINR error {error_db:.2f} dB (move {group[0]}, group {group[1]}), largest table "
-              f"index difference {index_difference}, moves {outcome.moves}, Schur complements clamped {clamped}, "
-              f"largest pair correlation {largest_correlation(gram):.5f}")
-        worst = max(worst, (error_db, seed))
+        where = f" (move {group[0]}, group {group[1]})" if group else ""
+        print(f"seed {seed}: worst SINR error {error_db:.2f} dB{where}, largest table index difference "
+              f"{index_difference}, moves {outcome.moves}, Schur complements clamped {clamped}, largest pair "
+              f"correlation {largest_correlation(gram):.5f}")
+        if worst_seed is None or error_db > worst_db:
+            worst_db = error_db
+            worst_seed = seed
 
-    print(f"worst SINR error {worst[0]:.2f} dB (seed {worst[1]}) over {arguments.seeds} pools at G/a = "
+    print(f"worst SINR error {worst_db:.2f} dB (seed {worst_seed}) over {arguments.seeds} pools at G/a = "
           f"2^{arguments.ratio_log2:g}, every Gram block positive definite")
 
 
