@@ -152,7 +152,10 @@ Ports
      - clk
      - a compare failed, sticky until the next start
 
-Every functional input is registered at the port and every output comes from a register.
+Every functional input is registered at the port, and every output comes from a register. The readies and valids
+(``gram_ready``, ``sch_cmd_ready``, ``sch_res_valid`` and the AXI4-Lite readies and valids) then pass one AND gate
+with the second synchronizer stage of their domain's reset, itself a register, so no path runs from an input to an
+output.
 ``clk_axi`` is internal: an AXI4-Lite master on the SoC side runs on ``clk`` and uses ``axi_phase`` to drive and sample
 the ``s_axi_*`` signals only in the core cycle that ends with a ``clk_axi`` rising edge.
 
@@ -168,10 +171,10 @@ Gram ingress
 
 - A transfer happens in a cycle with ``gram_valid`` and ``gram_ready`` both high. ``gram_valid`` and the payload must
   be held until the transfer.
-- A set is a run of writes that ends with a write whose ``gram_index[15]`` is set. Its words may come in any order, and
-  a word may be written more than once; the last value counts.
-- ``gram_ready`` is low during a search, in BIST mode, during a core reset and for one cycle before it, and, with a
-  command waiting, from the cycle after the last word of the open set.
+- A set is a run of writes that ends with a write whose ``gram_index[15]`` is set. A set may hold words of any tone
+  groups. Its words may come in any order, and a word may be written more than once; the last value counts.
+- ``gram_ready`` is low during a search, in BIST mode, from the second ``clk`` edge with ``rst_n`` low until one cycle
+  after the core leaves reset, and, with a command waiting, from the cycle after the last word of the open set.
 - Writes to a tone group land before any later search reads it. A Gram word written during a search is never seen by
   that search.
 
@@ -214,7 +217,11 @@ Result word ``sch_res_data``:
      - score
 
 - ``sch_cmd_ready`` is high when no command is held, the core is out of reset and the AXI domain is out of reset.
-  It falls in the cycle after a transfer.
+  It falls in the cycle after a transfer. After a result is taken, it stays low until every rate-table and results
+  access that the search held has been carried out on the core side (a rate-table write written, a results read's
+  data captured), and the next command is accepted only then. A held access is therefore never overtaken by the
+  next command's search or by its acceptance emptying the ranked list. An access accepted after the search ended
+  does not hold the next command.
 - One result follows each accepted command. ``sch_res_valid`` stays high and the word stays stable until
   ``sch_res_ready`` is seen; the next command is taken after that.
 - A command that arrives during a search or while a Gram set is open waits with ``sch_cmd_ready`` low or, if accepted
@@ -225,7 +232,7 @@ AXI4-Lite
 
 AXI4-Lite slave on ``clk_axi``, 16-bit byte addresses, 32-bit data, no PROT. Write address and data are accepted
 independently; a write is carried out when both are held, and answered with one B beat. Reads are answered with one
-R beat. One access of each kind is outstanding at a time. OKAY is 0, SLVERR is 2.
+R beat. One access of each kind is outstanding at a time. OKAY is 0, SLVERR is 2. Address bits [1:0] are ignored.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -245,10 +252,11 @@ R beat. One access of each kind is outstanding at a time. OKAY is 0, SLVERR is 2
      - RO
      - 0
      - [15:0] cycles of the longest move of the last command whose group had eight members before or after it,
-       from ``move_valid`` to the end of its score; [31:16] number of moves of the last command, undos included
+       from ``move_valid`` to the end of its score, 0 if the last command made no such move; [31:16] number of moves
+       of the last command, undos included
    * - 0x0004
      - STATUS
-     - RO
+     - RO; a write of 1 to [3] clears bad_opcode, and a write to STATUS is answered OKAY
      - 0
      - [0] busy (a command is held), [1] bist_done, [2] bist_fail, [3] bad_opcode (sticky, cleared by a write of 1),
        [12:8] ranked count
@@ -286,10 +294,11 @@ R beat. One access of each kind is outstanding at a time. OKAY is 0, SLVERR is 2
      - RESULT_r
      - RO
      - none
-     - ranked entry r, bits [31:0] at +0 and [63:32] at +4
+     - ranked entry r, bits [31:0] at +0 and [63:32] at +4; entries at or above the ranked count read zero
 
-Register writes honor WSTRB byte by byte. An address outside the map, a write to a read-only register, or a rate-table
-write with WSTRB other than 0xF is answered with SLVERR and changes nothing.
+Register writes honor WSTRB byte by byte. Bits outside a register's fields read as zero and ignore writes. An address
+outside the map, a write to a read-only register, or a rate-table write with WSTRB other than 0xF is answered with
+SLVERR at once, also during a search, and changes nothing.
 
 An RF register holds the mantissa in [31:8] and the exponent in [7:0]. Software writes normalized values and a > 0.
 
@@ -305,24 +314,34 @@ Where requests can meet on one address or resource, the outcome is:
      - outcome
    * - Gram set open when a command arrives
      - the command waits until the set's last word, then is granted; no search reads a partial set
-   * - command and Gram write in the same cycle
-     - the write belongs to the open set or opens one; the command waits for that set
+   * - command and Gram write in the same cycle or the next
+     - the write belongs to the open set or opens one; the command waits for that set and for no later one
    * - command in the cycle after the last word of a set
      - the set completes; the command is granted once the ingress pipeline is empty
    * - Gram write during a search
      - ``gram_ready`` is low, so it waits until the result is taken
    * - configuration write during a search
-     - the search keeps the shadows copied at acceptance; the write takes effect at the next command
+     - the search keeps the shadows copied at acceptance; the write takes effect at the next command; a write
+       reaches the shadows of a command accepted after its B beat is offered, and a command accepted earlier copies
+       the old value
    * - rate-table access during a search
-     - held (no AXI ready or response) until the search ends, then carried out
+     - held (no AXI ready or response) until the search ends, then carried out before the next command is accepted
    * - results access during a search
-     - held until the search ends, then carried out
+     - held until the search ends, then carried out before the next command is accepted
+   * - results read and the acceptance of a command
+     - the read returns the entry from before the list is emptied, or zero; if it reaches the core after the next
+       search has started, it is held and returns that search's entry; the order is free
    * - rate-table write and read of the same entry
      - carried out in the order of their AXI handshakes; a write and a read in the same ``clk_axi`` cycle: the write
        first
    * - AXI access during a core reset
-     - not accepted; one already accepted is answered with SLVERR
+     - not accepted, also with a reset at the minimum length; a rate-table or results access already accepted is
+       answered with SLVERR; a rate-table write answered SLVERR because of a core reset, or dropped by an AXI reset,
+       may or may not have been carried out
    * - command during an AXI reset
-     - not accepted (``sch_cmd_ready`` low)
+     - not accepted from the second ``clk_axi`` edge with ``axi_rst_n`` low until the AXI domain leaves reset
+       (``sch_cmd_ready`` low); a command taken before that edge copies the values from before the reset
    * - BIST mode during a search
      - not allowed; ``bist_mode`` must change only while idle
+   * - command, rate-table or results access in BIST mode
+     - answered; the result and the read data are undefined, and a rate-table write may be lost

@@ -45,9 +45,52 @@ Number formats
 The Gram data are integers. The inverse spans the whole range from a station with no channel
 (G = 0, so aB = 1 exactly) to G/a of 2^16 and pairs correlated to 0.999, so every stored and internal value
 is a small floating-point number, and every sum is formed exactly in a wide fixed-point accumulator and rounded once.
-The accuracy against double precision holds over that range only. Far outside it, at a regularization of 2^23 with a
-collinear pair (model case ``large_a``), inverse entries fall below the accumulator's unit and the SINR is up to 78 dB
-from double precision, although the RTL still matches the model bit for bit.
+The range holds for Gram blocks that are positive definite once the stations with no channel are left out. Rounding
+a channel's Gram matrix to integer words can leave a block of as many stations as antennas indefinite, the more often
+the smaller the norms, even with no pair near 0.999, and the SINR of such a block has no double-precision value to
+meet.
+
+Over positive definite blocks at G/a = 2^16 the SINR stays close to double precision only while no pair is strongly
+correlated. We measure it with ``python3 model/accuracy.py --correlation C``: 30 pools built as model case
+``corr_pool`` (16 stations, 8 antennas, stations 0 and 1, 3 and 4, 6 and 7, 9 and 10 correlated to C), a set so that
+the largest norm is 2^16 a, and a SEARCH of 24 trials over all 16 stations. The script stops unless every Gram block
+that the searches form is positive definite. The error is the worst over every move, tone group and member, with
+both SINRs clipped to the rate table's range (-12 to 84 dB) and a negative denominator counted as an SINR below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - C
+     - largest pair correlation reached
+     - worst SINR error
+     - largest table index difference
+     - pools above 10 dB
+   * - 0 (no pair correlated)
+     - 0.903
+     - 1.37 dB
+     - 4
+     - 0 of 30
+   * - 0.99
+     - 0.992
+     - 26.3 dB
+     - 70
+     - 10 of 30
+   * - 0.998
+     - 0.9989
+     - 25.5 dB
+     - 68
+     - 22 of 30
+   * - 0.999 (rounding takes some pairs just above the range)
+     - 0.9995
+     - 19.5 dB
+     - 52
+     - 28 of 30
+
+The accuracy against double precision is therefore not met over the whole range. With pairs correlated to 0.99 or
+more at G/a = 2^16, a member's SINR can be up to 26 dB from double precision, which keeps design review row S1 open.
+Far outside the range, at a regularization of 2^23 with a collinear pair (model case ``large_a``), inverse entries
+fall below the accumulator's unit and the SINR is up to 78 dB from double precision, although the RTL still matches
+the model bit for bit.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +167,7 @@ a unit of log2 (0.26 dB), which is under the width of one table bin.
 Gram memory map
 ---------------
 
-A tone group's Gram set is 64 words of 64 bits, written by the sounding engine through the ingress.
+A tone group holds 64 Gram words of 64 bits, written by the sounding engine through the ingress.
 
 - Word w in 0 to 59 holds the cross-correlations number 2w (bits [31:0]) and 2w + 1 (bits [63:32]).
   Pair number p enumerates (i, j) with i < j in row order: (0,1), (0,2), ..., (0,15), (1,2), ..., (14,15),
@@ -214,7 +257,7 @@ The budget is min(command budget, MOVE_LIMIT). A trial counts against the budget
 trial does not. kmax of 0 or above 8 is taken as 8.
 
 EVALUATE adds the stations of the pool in ascending order, the first eight at most, each as one move, and records
-the final group.
+the final group. kmax and the budget do not apply to it.
 
 SEARCH:
 
@@ -239,7 +282,8 @@ SEARCH:
   command in the results macro at addresses 0 to 15, best first. A group whose score equals a listed one goes after it.
   The list is emptied when a command is accepted. Addresses 16 to 255 are not used.
 - The result is ranked entry 0: bitmap [15:0], MCS of the n-th member in ascending station order in bits
-  [19 + 4n : 16 + 4n] with unused fields zero, and score [63:48]. A command with an empty pool returns zero without a move.
+  [19 + 4n : 16 + 4n] with unused fields zero, and score [63:48]. A command that records no group (an empty pool,
+  or a SEARCH with a budget of 0) returns zero.
 - An unknown opcode returns a zero result without a move, and sets STATUS.bad_opcode.
 
 Schedule and move budget
@@ -317,12 +361,15 @@ Interfaces and ordering
 
 - The Gram banks are single-port, so one arbiter grants them either to the ingress or to a search. A waiting command is
   granted only when no set is open and the ingress pipeline is empty, so a search reads complete sets only. With a
-  command waiting, ``gram_ready`` falls in the cycle after the last word of the open set, so a command waits at most
-  for the set that is open in the cycle after it is registered.
-- Commands are taken one at a time; ``sch_cmd_ready`` stays low from acceptance until the result is taken.
+  command waiting, ``gram_ready`` falls in the cycle after the last word of the open set. A Gram write in the cycle
+  of a command's acceptance or in the next belongs to the open set or opens one, and the command waits for that set
+  and for no later one.
+- Commands are taken one at a time. ``sch_cmd_ready`` stays low from acceptance until the result is taken and every
+  AXI4-Lite access that the search held has been carried out.
 - Every register that a search reads (A_REG, NOISE, MCS_THR, MOVE_LIMIT) is copied to a shadow when the command is
   accepted, so a write during a search takes effect at the next command.
-- Rate-table and results accesses from AXI4-Lite are held until the search ends.
+- Rate-table and results accesses from AXI4-Lite are held until the search ends, and carried out before the next
+  command is accepted.
 
 Clocks
 ------
@@ -344,28 +391,40 @@ Resets
 - ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are asynchronous at the pins and
   synchronized in their own domain by three flops in ``srp_reset_sync``. Every other register resets synchronously,
   so all flops can be scan flops.
-- The second synchronizer stage lowers the domain's port readies and valids, so they fall one cycle before the logic
-  behind them enters reset, and they rise one cycle after it leaves.
-- The minimum reset length is two cycles of the domain's own clock (2 ns for ``rst_n``, 4 ns for ``axi_rst_n``):
-  the first stage then samples the reset at least once, and one synchronous reset edge clears every pipeline.
+- Every port ready and valid is its register ANDed with the second synchronizer stage of its own domain's reset:
+  ``gram_ready`` and ``sch_res_valid`` with the core reset's, and ``s_axi_awready``, ``s_axi_wready``,
+  ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` with the AXI reset's on ``clk_axi``. ``sch_cmd_ready`` is
+  ANDed with the second stages of both resets and stays low until the AXI domain's reset is released. Each of them is
+  low from the second edge of its domain's clock with the reset low, one cycle before the logic behind it enters
+  reset, and rises one cycle after that logic leaves reset.
+- The minimum reset length is two cycles of the domain's own clock (2 ns for ``rst_n``, 4 ns for ``axi_rst_n``).
+  The first stage then samples the reset at least once, and one synchronous reset edge clears every pipeline.
+  The AXI4-Lite side sees the core reset stretched to two ``clk`` cycles, so a core reset that the first stage
+  samples only once still lowers the AXI4-Lite readies and answers a rate-table or results access already accepted
+  with SLVERR.
 - A core reset alone discards the open Gram set, a command and its search, and any result not taken. The sounding
-  engine must write the set again. AXI4-Lite readies for the rate table and the results fall with the core reset, and an
-  access already accepted is answered with SLVERR. Registers in the AXI domain keep their values.
-- An AXI reset alone returns every register to its reset value and drops any access in progress. ``sch_cmd_ready``
-  stays low while it lasts, so no command copies registers that are being reset. A search already running finishes
-  with the shadows that it copied.
+  engine must write the set again. It clears PERF, empties the ranked list (ranked count 0), and clears
+  ``bist_done``, ``bist_fail`` and BIST_MAP. The AXI4-Lite readies fall with the core reset, and a rate-table or
+  results access already accepted is answered with SLVERR. Registers in the AXI domain keep their values.
+- An AXI reset alone returns A_REG, NOISE, MOVE_LIMIT, MCS_THR_k and STATUS.bad_opcode to their reset values, and
+  drops any access in progress. PERF, BIST_MAP and the other STATUS fields keep following the core. A command is not
+  accepted from the second ``clk_axi`` edge with ``axi_rst_n`` low until the AXI domain leaves reset
+  (``sch_cmd_ready`` low), so no command copies registers that are being reset. A command taken before that edge
+  copies the values from before the reset. A search already running finishes with the shadows that it copied.
 - At power-up, ``rst_n`` must be released at least four ``clk`` cycles before ``axi_rst_n``, so that ``clk_axi`` has a
   defined phase while the AXI domain leaves reset.
-- Every register starts in an unknown state at power-up, and the resets are synchronous, so the ports carry that
-  state until the second edge of the domain's clock with its reset low. The scheduler and the AXI master are in
-  their own power-on reset then and must ignore the ports, as the testbench's models do.
+- Every register starts in an unknown state at power-up, and the resets are synchronous. The readies and valids are
+  therefore unknown until the second edge of their domain's clock with the reset low, and the data outputs,
+  ``bist_done`` and ``bist_fail`` until the fourth. The scheduler and the AXI master are in their own power-on reset
+  then and must ignore the ports, as the testbench's models do.
 
 Memory BIST
 -----------
 
 - ``bist_mode`` hands every macro to the BIST controller. A rising edge of ``bist_start`` (registered) starts one
   March C- pass (10N) over all 18 macros in parallel, each at its own depth, with solid data backgrounds of all zeros
-  and all ones. ``bist_done`` and ``bist_fail`` are sticky until the next start.
+  and all ones. ``bist_done`` and ``bist_fail`` are sticky until the next start. A core reset clears them and
+  BIST_MAP.
 - The march takes 10 x 256 cycles plus the pipeline, about 2,600 cycles, against a limit of 30,000.
 - Each collar adds one mux to every macro input (the two-port write mask in two 32-bit halves) and nothing in series
   on read data, which feeds its functional register and the comparator side by side. The broadcast address and control
@@ -374,8 +433,8 @@ Memory BIST
   front of the macro stays scan-testable.
 - In ``test_mode`` the collar holds the macro's write enables low, so that contents preloaded by a BIST pass stay known
   during scan shift and capture, and the logic behind the read data sees known values.
-- BIST overwrites all 18 macros. After it, the rate table and every Gram set must be written again before the next
-  search, and the ranked results read zero or stale data.
+- BIST overwrites all 18 macros. After it, the rate table and the Gram words of every tone group must be written
+  again before the next search, and the ranked results read zero or stale data.
 
 Scan
 ----
@@ -685,5 +744,8 @@ AXI access to the core memories
 ``srp_regs`` reaches the rate table (in ``srp_rate``) and the results macro (in ``srp_seq``) through a four-phase
 handshake between the two synchronous clocks: ``req`` (level, ``clk_axi``), ``we``, ``addr``, ``wdata``, held until
 ``ack`` (level, ``clk``) is seen with ``rdata``; ``req`` then falls, and ``ack`` falls after it. The core side
-carries out a request only while no search runs. ``core_reset`` (the core domain's second synchronizer stage, seen in
-``clk_axi``) lowers the AXI readies and answers an access that is waiting with SLVERR.
+carries out a request only while no search runs. After a result is taken, the sequencer keeps ``sch_cmd_ready`` low
+until the requests that the search held have been carried out on the core side (a rate-table write written, a results
+read's data captured). A request that arrives after the search ended does not hold the next command. ``core_reset``
+(the core domain's second synchronizer stage, stretched to two ``clk`` cycles so that a ``clk_axi`` edge always
+samples it) lowers the AXI readies and answers an access that is waiting with SLVERR.
