@@ -1634,9 +1634,11 @@ module srp_tb;
     wait_all(1_500_000, ok);
   endtask
 
-  // B and R beats that wait through an AXI reset of two clk_axi edges, with bready and rready high
-  // from the release on. The reset drops both accesses, so neither beat may be offered after it.
-  task automatic beats_through_axi_reset(input bit on_axi_edge);
+  // B and R beats that wait through an AXI reset of the given length in clk cycles, with bready and
+  // rready high from the release on. The reset drops both accesses, so neither beat may be offered
+  // after it. Four cycles low hold two clk_axi edges. Two cycles from a clk_axi edge hold one, which
+  // stands for a 4 ns pulse whose edges both resolve high.
+  task automatic beats_through_axi_reset(input bit on_axi_edge, input int length);
     logic [31:0] data;
     logic [1:0]  write_resp;
     logic [1:0]  read_resp;
@@ -1650,9 +1652,9 @@ module srp_tb;
     longint      waited;
 
     if (on_axi_edge)
-      $display("reset ports: B and R beats waiting through an AXI reset of 4 ns that starts at a clk_axi edge");
+      $display("reset ports: B and R beats waiting through an AXI reset of %0d clk cycles that starts at a clk_axi edge", length);
     else
-      $display("reset ports: B and R beats waiting through an AXI reset of 4 ns that starts one clk cycle before a clk_axi edge");
+      $display("reset ports: B and R beats waiting through an AXI reset of %0d clk cycles that starts one clk cycle before a clk_axi edge", length);
     u_axi.bready_percent = 0;
     u_axi.rready_percent = 0;
     u_axi.write_start(ADDR_A_REG, u_case.regs[0] ^ 32'h0000_0100, 4'hF);
@@ -1674,7 +1676,7 @@ module srp_tb;
     b_count = u_axi.b_count;
     r_count = u_axi.r_count;
     trace_window(24);
-    for (int n = 1; n <= 4; n++) begin
+    for (int n = 1; n <= length; n++) begin
       reset_point();
       if (n == 2) begin
         u_axi.bready_percent = 100;
@@ -1683,17 +1685,17 @@ module srp_tb;
     end
     axi_rst_n = 1'b1;
     release_edge = cycle + 1;
-    $display("reset ports: axi_rst_n low from 0.3 ns before edge %0d to 0.3 ns before edge %0d, clk_axi edges %0d and %0d",
-             release_edge - 4, release_edge, first_edge, first_edge + 2);
+    $display("reset ports: axi_rst_n low from 0.3 ns before edge %0d to 0.3 ns before edge %0d, first clk_axi edge %0d",
+             release_edge - length, release_edge, first_edge);
 
     u_axi.write_finish(write_resp, write_dropped, timed_out);
     u_axi.read_finish(data, read_resp, read_dropped, timed_out);
     if (!write_dropped)
-      fail($sformatf("the waiting B beat was taken at edge %0d, after the AXI reset (clk_axi edges %0d and %0d low), with response %0d",
-                     u_axi.wr_b_edge, first_edge, first_edge + 2, write_resp));
+      fail($sformatf("the waiting B beat was taken at edge %0d, after the AXI reset (first clk_axi edge %0d low), with response %0d",
+                     u_axi.wr_b_edge, first_edge, write_resp));
     if (!read_dropped)
-      fail($sformatf("the waiting R beat was taken at edge %0d, after the AXI reset (clk_axi edges %0d and %0d low), with %08h and response %0d",
-                     u_axi.rd_r_edge, first_edge, first_edge + 2, data, read_resp));
+      fail($sformatf("the waiting R beat was taken at edge %0d, after the AXI reset (first clk_axi edge %0d low), with %08h and response %0d",
+                     u_axi.rd_r_edge, first_edge, data, read_resp));
 
     // first accesses, presented as the reset ends
     u_axi.write_start(ADDR_A_REG, u_case.regs[0], 4'hF);
@@ -1724,8 +1726,9 @@ module srp_tb;
 
   // A core reset that the first stage samples at one clk edge only, which ends no clk_axi cycle,
   // stands for a 2 ns pulse whose edges both resolve high. A rate-table write accepted at the
-  // clk_axi edge just before it must be answered SLVERR. With busy set, a result also waits through
-  // the reset and the next command is offered from the release, with the result port open.
+  // clk_axi edge just before it must be answered SLVERR, and a command offered from the release
+  // must be taken once the port opens and answered. With busy set, a result also waits through the
+  // reset, with the result port open from the release.
   task automatic once_sampled_reset(input int trial, input bit busy);
     int          entry;
     logic [31:0] old_entry;
@@ -1779,11 +1782,9 @@ module srp_tb;
     trace_window(16);
     reset_point();
     rst_n = 1'b1;
-    if (busy) begin
-      u_sched.ready_percent = 100;
-      u_sched.hold_ready = 1'b0;
-      issue(u_case.cmds[2], u_case.result_of(2), "SEARCH offered at the release of a once-sampled core reset");
-    end
+    u_sched.ready_percent = 100;
+    u_sched.hold_ready = 1'b0;
+    issue(u_case.cmds[2], u_case.result_of(2), "SEARCH offered at the release of a once-sampled core reset");
     u_axi.write_finish(resp, dropped, timed_out);
     $display("reset ports: once-sampled core reset %0d at edge %0d; write of entry %0d taken at edges %0d (AW) and %0d (W), answered %0d at edge %0d",
              trial, reset_edge, entry, u_axi.wr_aw_edge, u_axi.wr_w_edge, resp, u_axi.wr_b_edge);
@@ -1796,25 +1797,30 @@ module srp_tb;
                      trial, accept_edge, reset_edge, resp));
 
     // The discarded result stays away, and the next command is taken once the port opens.
-    if (busy) begin
-      while (cycle < reset_edge + 12)
-        @(negedge clk);
-      if (u_sched.result_count != taken) begin
-        fail($sformatf("once-sampled reset %0d: a result was taken at edge %0d, after a core reset that discarded its command",
-                       trial, u_sched.result_edge));
-      end else begin
-        discarded++;
-        void'(expected_results.pop_front());
-        void'(expected_labels.pop_front());
-        results_checked++;
-      end
-      if (u_sched.accept_count != accepted + 1)
-        fail($sformatf("once-sampled reset %0d: the command offered at the release was not taken by edge %0d", trial,
-                       reset_edge + 12));
-      else if (u_sched.accept_edge < reset_edge + 5)
-        fail($sformatf("once-sampled reset %0d: the command offered at the release was taken at edge %0d, while the core was in reset (sampled at edge %0d)",
-                       trial, u_sched.accept_edge, reset_edge));
-      wait_all(200_000, ok);
+    while (cycle < reset_edge + 12)
+      @(negedge clk);
+    if (busy && u_sched.result_count != taken) begin
+      fail($sformatf("once-sampled reset %0d: a result was taken at edge %0d, after a core reset that discarded its command",
+                     trial, u_sched.result_edge));
+    end else if (busy) begin
+      discarded++;
+      void'(expected_results.pop_front());
+      void'(expected_labels.pop_front());
+      results_checked++;
+    end
+    if (u_sched.accept_count != accepted + 1)
+      fail($sformatf("once-sampled reset %0d: the command offered at the release was not taken by edge %0d", trial,
+                     reset_edge + 12));
+    else if (u_sched.accept_edge < reset_edge + 5)
+      fail($sformatf("once-sampled reset %0d: the command offered at the release was taken at edge %0d, while the core was in reset (sampled at edge %0d)",
+                     trial, u_sched.accept_edge, reset_edge));
+    wait_all(50_000, ok);
+
+    // A lost command is reported once, and the next trial starts clean.
+    if (!ok) begin
+      results_checked += expected_results.size();
+      expected_results.delete();
+      expected_labels.delete();
     end
 
     read_reg(table_address(entry), data);
@@ -1847,8 +1853,9 @@ module srp_tb;
     if (part == "" || part == "result")
       result_through_reset();
     if (part == "" || part == "beats") begin
-      beats_through_axi_reset(1'b1);
-      beats_through_axi_reset(1'b0);
+      beats_through_axi_reset(1'b1, 4);
+      beats_through_axi_reset(1'b0, 4);
+      beats_through_axi_reset(1'b1, 2);
     end
     if (part == "" || part == "once") begin
       for (int trial = 0; trial < 4; trial++)
@@ -1948,6 +1955,8 @@ module srp_tb;
     $display("held accesses: result at edge %0d, read taken at %0d and answered at %0d, write taken at %0d and answered at %0d, next command taken at %0d",
              result_edge, u_axi.rd_ar_edge, u_axi.rd_r_edge, u_axi.wr_aw_edge > u_axi.wr_w_edge ? u_axi.wr_aw_edge : u_axi.wr_w_edge,
              u_axi.wr_b_edge, u_sched.accept_edge);
+    if (u_axi.rd_ar_edge >= result_edge || u_axi.wr_aw_edge >= result_edge || u_axi.wr_w_edge >= result_edge)
+      fail("a rate-table access was accepted after the EVALUATE ended, so the case was not met");
     if (read_resp != RESP_OKAY || data != u_case.rate_table[read_entry])
       fail($sformatf("held read of entry %0d gave %08h, response %0d, expected %08h", read_entry, data, read_resp,
                      u_case.rate_table[read_entry]));
@@ -1995,6 +2004,8 @@ module srp_tb;
     accept_of_next(start + 1);
     $display("held accesses: result at edge %0d, read taken at %0d and answered at %0d with %08h, next command taken at %0d",
              result_edge, u_axi.rd_ar_edge, u_axi.rd_r_edge, data, u_sched.accept_edge);
+    if (u_axi.rd_ar_edge >= result_edge)
+      fail("the RESULT_0 read was accepted after the SEARCH ended, so the case was not met");
     if (resp != RESP_OKAY || data != expected)
       fail($sformatf("held RESULT_0 read gave %08h, response %0d, expected the finished search's %08h (next command at gap %0d, taken at edge %0d)",
                      data, resp, expected, gap, u_sched.accept_edge));
