@@ -36,15 +36,14 @@ module srp_tb_monitor (
   // Stage n is high after the n-th edge of the domain's own clock that sampled the reset low.
   // The port readies and valids are low while stage 2, 3 or 4 is high: from the second edge
   // with the reset low until one cycle after the logic behind them leaves reset (stage 4 is
-  // stage 3 one cycle later).
+  // stage 3 one cycle later). An AXI reset also holds sch_cmd_ready low while its stage 2 or 3
+  // is high, until the AXI domain leaves reset.
   logic [4:1] core_stage = 4'hF;
   logic [4:1] axi_stage = 4'hF;
-  logic       axi_stage3_before = 1'b1;   // axi_stage[3] one clk cycle ago
   bit         axi_edge = 1'b0;            // the coming clk edge is a clk_axi edge
 
   always @(posedge clk) begin
     core_stage <= {core_stage[3:1], !rst_n};
-    axi_stage3_before <= axi_stage[3];
     if (axi_edge)
       axi_stage <= {axi_stage[3:1], !axi_rst_n};
   end
@@ -82,7 +81,7 @@ module srp_tb_monitor (
     bit     core_blocked;
     bit     core_deep;
     bit     axi_blocked;
-    bit     axi_deep;
+    bit     axi_closed;
     longint edge_number;
 
     axi_edge = axi_phase;
@@ -93,7 +92,7 @@ module srp_tb_monitor (
     core_blocked = |core_stage[4:2];
     core_deep = core_stage[3] && core_stage[4];
     axi_blocked = |axi_stage[4:2];
-    axi_deep = axi_stage[3] && axi_stage3_before;
+    axi_closed = axi_stage[2] || axi_stage[3];
     if (!core_stage[1] && |core_stage[4:2])
       irregular_until = edge_number + 8;
 
@@ -105,8 +104,8 @@ module srp_tb_monitor (
         error($sformatf("sch_cmd_ready is high from the second edge of a core reset to the first cycle after it (core stages %b)", core_stage));
       if (core_blocked && sch_res_valid)
         error($sformatf("sch_res_valid is high from the second edge of a core reset to the first cycle after it (core stages %b)", core_stage));
-      if (axi_deep && sch_cmd_ready)
-        error($sformatf("sch_cmd_ready is high during an AXI reset (AXI reset stages %b, axi_rst_n %0d)", axi_stage, axi_rst_n));
+      if (axi_closed && sch_cmd_ready)
+        error($sformatf("sch_cmd_ready is high from the second clk_axi edge of an AXI reset until the AXI domain leaves it (AXI reset stages %b, axi_rst_n %0d)", axi_stage, axi_rst_n));
 
       // AXI PORTS IN RESET
       if (axi_phase && axi_blocked && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
