@@ -999,6 +999,8 @@ module srp_tb;
   int     dropped_seen = 0;
   int     touched_entries [$];
   int     check_command = 0;
+  longint config_write_edge [REG_LINES];   // handshake edge of the last OKAY write of each configuration register
+  longint axi_release_edge = 0;
 
   function automatic bit handshake_high(input int target);
     case (target)
@@ -1098,6 +1100,7 @@ module srp_tb;
     int          entry;
     traffic_running++;
     while (!traffic_stop) begin
+      line = -1;
       if (memories && roll(2) == 0) begin
         entry = roll(TABLE_LINES);
         address = table_address(entry);
@@ -1110,6 +1113,8 @@ module srp_tb;
       end
       u_axi.write_start(address, data, 4'hF);
       u_axi.write_finish(resp, dropped, timed_out);
+      if (line >= 0 && !dropped && resp == RESP_OKAY)
+        config_write_edge[line] = (u_axi.wr_aw_edge > u_axi.wr_w_edge) ? u_axi.wr_aw_edge : u_axi.wr_w_edge;
       if (dropped) begin
         dropped_seen++;
         if (!traffic_axi)
@@ -1159,6 +1164,12 @@ module srp_tb;
     end
   endtask
 
+  // A configuration write presented before an AXI reset may be accepted after the release, and
+  // then it holds.
+  function automatic bit written_after_axi_reset(input int line);
+    return config_write_edge[line] >= axi_release_edge;
+  endfunction
+
   // An A_REG read that waits through the end of a reset
   longint probe_edge = 0;
 
@@ -1174,7 +1185,8 @@ module srp_tb;
         u_axi.read_finish(data, resp, dropped, timed_out);
         if (dropped || resp != RESP_OKAY)
           fail($sformatf("%s: A_REG read after the reset answered %0d", label, resp));
-        else if (data != expected)
+        else if (data != expected && !(traffic_axi && written_after_axi_reset(0) && config_write_edge[0] <= u_axi.rd_ar_edge
+                                        && data == u_case.regs[0]))
           fail($sformatf("%s: A_REG read after the reset gave %08h, expected %08h", label, data, expected));
       end
     join_none
@@ -1298,6 +1310,7 @@ module srp_tb;
       span = 6;
     core_release = 0;
     axi_release = 0;
+    axi_release_edge = 64'h7FFF_FFFF_FFFF_FFFF;
     gram_waiting = 1'b0;
     for (int n = 1; n <= span; n++) begin
       reset_point();
@@ -1314,6 +1327,7 @@ module srp_tb;
       if ((axi && n == axi_length) || (pulse_at >= 0 && n == pulse_at + axi_length)) begin
         axi_rst_n = 1'b1;
         axi_release = cycle + 1;
+        axi_release_edge = axi_release;
         if (rst_n)
           u_axi.watch(axi_release);
       end
@@ -1367,8 +1381,8 @@ module srp_tb;
         push_set();
       wait_all(1_500_000, ok);
       for (int line = 0; line < REG_LINES; line++)
-        expect_reg(config_address(line), config_reset(config_address(line)), config_mask(config_address(line)),
-                   {label, ": register after the AXI reset"});
+        expect_reg(config_address(line), written_after_axi_reset(line) ? u_case.regs[line] : config_reset(config_address(line)),
+                   config_mask(config_address(line)), {label, ": register after the AXI reset"});
       write_config();
       wait_gram();
       run_command(check_command, 1'b1, duration);
