@@ -14,7 +14,9 @@ module srp_reset_sync (
   end
 
   // OUTPUTS
-  assign port_enable = stage[1];
+  // The ports stay closed while the third stage is low too, because a reset that the first stage samples once lowers
+  // the second stage for one cycle only, and the logic resets one cycle later.
+  assign port_enable = stage[1] & stage[2];
   assign rst = ~stage[2];
 
 endmodule
