@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by working concrete cases through
 its severity, the fix that the specification now holds, and the test or run that covers it. Rows R1 to R9 come from the
 first review of the plan; rows S1 to S5 from a second reading of the plan and the requirements, and S6 from a
 failing bench run. Rows T1 to T4 come from a review of the build at two lanes (``LANES = 2`` in srp_top), and rows U1 to U10 from the
-closure of trial-5's misses.
+closure of trial-5's misses. Rows V1 to V4 come from simulations at the ports of the signed-off release 1.0 at the
+shortest resets and with commands back to back.
 Where the covering test does not exist yet, the row says so.
 
 .. list-table::
@@ -43,11 +44,13 @@ Where the covering test does not exist yet, the row says so.
    * - R4
      - A reset asserted in a cycle with a handshake high completes the transfer at the sender while the logic drops it.
      - high
-     - Both reset edges are synchronized (three stages); the second stage lowers the domain's readies and valids one
-       cycle before the logic enters reset. The specification states the minimum lengths and what a reset does to a
-       transfer in progress.
-     - Bench run ``reset``: each reset inside a cycle with each handshake high, an access in the first cycle after each
-       reset.
+     - Both reset edges are synchronized (three stages). Every port ready and valid is its register ANDed with the
+       second and third stages of its domain's synchronizer, so it is low from the second edge with the reset low,
+       one cycle before the logic enters reset. The specification states the minimum lengths and what a reset does to
+       a transfer in progress.
+     - Bench runs ``reset_core``, ``reset_axi`` and ``reset_short``: each reset inside a cycle with each handshake
+       high, an access in the first cycle after each reset; the monitor checks every ready and valid from the second
+       edge of each reset. Run ``reset_ports`` (rows V1 to V4).
    * - R5
      - ``scan_en`` held by case analysis in every mode fails the constrained check and leaves shift hold unrepaired.
      - high
@@ -302,3 +305,36 @@ Where the covering test does not exist yet, the row says so.
        clean checkout signs off the same way.
      - Trial-10's ECO log and sign-off (runs/trial-10/record.rst); trial-11 and trial-12 (runs/trial-11/record.rst,
        runs/trial-12/record.rst).
+   * - V1
+     - Readies and valids loaded from the second reset stage fall only at the third edge. At the minimum reset length
+       a Gram word is taken after the release and dropped by the reset, the result of a discarded command is
+       offered after the release, and a B or R beat of an access that the reset dropped reaches a master that was
+       reset with the block.
+     - high
+     - Each ready and valid is ANDed with its domain's port enable (row R4); the handshakes use the gated ports.
+     - Bench run ``reset_ports``: a Gram set written again from the first cycle after a 2 ns core reset and an
+       EVALUATE of every station, a result waiting through a 2 ns core reset, B and R beats waiting through a 4 ns
+       AXI reset.
+   * - V2
+     - A rate-table write held behind a held read is carried out only after the next search, and a held results read
+       returns the empty list of the next command, when that command follows the result within a few cycles.
+     - high
+     - After a result, ``sch_cmd_ready`` stays low until every rate-table and results access that the search held is
+       carried out on the core side (``core_write_waiting`` and ``core_read_waiting`` from srp_regs).
+     - Bench run ``held_next``: a held write behind a held read, and a held RESULT_0 read, each with the next command
+       offered 0 to 3 cycles after the result (cases back_to_back and back_to_back_entry).
+   * - V3
+     - A core reset that the first stage samples once lowers the second stage for one ``clk`` cycle, which no
+       ``clk_axi`` edge may sample: an accepted rate-table write is then carried out and answered OKAY.
+     - high
+     - srp_regs stretches the core's port enable to two ``clk`` cycles before the ``clk_axi`` logic uses it.
+     - Bench run ``reset_ports``: a rate-table write whose handshakes come just before a once-sampled core reset is
+       answered SLVERR.
+   * - V4
+     - With a reset sampled once, the second stage rises again in the cycle that ends with the logic's reset edge, so
+       a port gated with it alone reopens while the logic resets: a command is taken and lost, and a discarded result
+       is taken.
+     - high
+     - The port enable is the second and third stages together.
+     - Bench run ``reset_ports``: a command offered from the release and a result waiting through a once-sampled
+       core reset, and a once-sampled AXI reset.

@@ -129,10 +129,11 @@ The SoC needs no synchronizer of its own. Each pin's route inside the block is b
 At power-up ``rst_n`` must be released at least four ``clk`` cycles before ``axi_rst_n``, so that ``clk_axi`` has a
 defined phase when the AXI domain leaves reset.
 
-Every port ready and valid is its register ANDed with the second synchronizer stage of its own domain's reset
-(``gram_ready`` and ``sch_res_valid`` with the core reset's, the AXI4-Lite readies and valids with the AXI reset's,
-and ``sch_cmd_ready`` with both). Each is low from the second edge of its domain's clock with the reset low and
-rises one cycle after the logic behind it leaves reset. Until that second edge at power-up the readies and valids
+Every port ready and valid is its register ANDed with the port enable of its own domain's reset synchronizer, the
+second and third stages together (``gram_ready`` and ``sch_res_valid`` with the core reset's, the AXI4-Lite readies
+and valids with the AXI reset's, and ``sch_cmd_ready`` with both). Each is low from the second edge of its domain's
+clock with the reset low, also for a reset that the first stage samples once, and rises one cycle after the logic
+behind it leaves reset. Until that second edge at power-up the readies and valids
 are unknown, and the data outputs, ``bist_done`` and ``bist_fail`` until the fourth edge, so the scheduler and the
 AXI master ignore the ports while in their own reset.
 

@@ -154,8 +154,8 @@ Ports
 
 Every functional input is registered at the port, and every output comes from a register. The readies and valids
 (``gram_ready``, ``sch_cmd_ready``, ``sch_res_valid`` and the AXI4-Lite readies and valids) then pass one AND gate
-with the second synchronizer stage of their domain's reset, itself a register, so no path runs from an input to an
-output.
+with the port enable of their domain's reset synchronizer (its second and third stages, both registers), so no path
+runs from an input to an output.
 ``clk_axi`` is internal: an AXI4-Lite master on the SoC side runs on ``clk`` and uses ``axi_phase`` to drive and sample
 the ``s_axi_*`` signals only in the core cycle that ends with a ``clk_axi`` rising edge.
 
@@ -325,7 +325,8 @@ Where requests can meet on one address or resource, the outcome is:
        reaches the shadows of a command accepted after its B beat is offered, and a command accepted earlier copies
        the old value
    * - rate-table access during a search
-     - held (no AXI ready or response) until the search ends, then carried out before the next command is accepted
+     - address and data are taken, and the access waits for the core with no response until the search ends; it is
+       then carried out before the next command is accepted
    * - results access during a search
      - held until the search ends, then carried out before the next command is accepted
    * - results read and the acceptance of a command

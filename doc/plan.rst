@@ -391,12 +391,15 @@ Resets
 - ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are asynchronous at the pins and
   synchronized in their own domain by three flops in ``srp_reset_sync``. Every other register resets synchronously,
   so all flops can be scan flops.
-- Every port ready and valid is its register ANDed with the second synchronizer stage of its own domain's reset:
+- Every port ready and valid is its register ANDed with the port enable of its own domain's synchronizer, the
+  second and third stages together:
   ``gram_ready`` and ``sch_res_valid`` with the core reset's, and ``s_axi_awready``, ``s_axi_wready``,
   ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` with the AXI reset's on ``clk_axi``. ``sch_cmd_ready`` is
-  ANDed with the second stages of both resets and stays low until the AXI domain's reset is released. Each of them is
+  ANDed with the port enables of both resets and stays low until the AXI domain's reset is released. Each of them is
   low from the second edge of its domain's clock with the reset low, one cycle before the logic behind it enters
-  reset, and rises one cycle after that logic leaves reset.
+  reset, and rises one cycle after that logic leaves reset. The third stage keeps a port closed when the first
+  stage samples a reset once: the second stage is then low for one cycle only, and the logic resets one cycle
+  later.
 - The minimum reset length is two cycles of the domain's own clock (2 ns for ``rst_n``, 4 ns for ``axi_rst_n``).
   The first stage then samples the reset at least once, and one synchronous reset edge clears every pipeline.
   The AXI4-Lite side sees the core reset stretched to two ``clk`` cycles, so a core reset that the first stage
@@ -747,5 +750,5 @@ handshake between the two synchronous clocks: ``req`` (level, ``clk_axi``), ``we
 carries out a request only while no search runs. After a result is taken, the sequencer keeps ``sch_cmd_ready`` low
 until the requests that the search held have been carried out on the core side (a rate-table write written, a results
 read's data captured). A request that arrives after the search ended does not hold the next command. ``core_reset``
-(the core domain's second synchronizer stage, stretched to two ``clk`` cycles so that a ``clk_axi`` edge always
-samples it) lowers the AXI readies and answers an access that is waiting with SLVERR.
+(the core domain's port enable, stretched by one ``clk`` cycle so that a ``clk_axi`` edge always samples it) lowers
+the AXI readies and answers an access that is waiting with SLVERR.
