@@ -67,3 +67,25 @@ No pending row: nothing of the sign-off or of the own checks fails. Weaknesses t
 - Accuracy (design review S1): 2.65 dB on a pool correlated to 0.999 at G/a = 2^14, up to 23 dB for collinear
   stations at G/a = 2^16 after repeated rejected trials.
 - The drc check runs the deck on 114 of the die's 570 windows, as in every run; no marker in them.
+
+Known faults
+~~~~~~~~~~~~
+
+Simulations at the ports after the release found four faults in its RTL (design review rows V1 to V4). An
+integration that keeps the resets longer than the minimum and leaves a few cycles between a result and the next
+command does not meet them.
+
+- At the minimum reset lengths (2 ns for ``rst_n``, 4 ns for ``axi_rst_n``), ``gram_ready``, ``sch_res_valid`` and
+  the AXI4-Lite readies and valids stay high for one or two edges after the second synchronizer stage falls. A Gram
+  word can be taken and then dropped, a discarded command's result can be offered after the release, and a B or R
+  beat can reach a master that was reset with the block.
+- A rate-table write held by a search behind a held read, or a held results read, is overtaken by a command
+  accepted within a few cycles of the result: the write misses the next search, and the read returns zero.
+- A core reset that the first stage samples only once can be missed by the AXI4-Lite side, which then carries out
+  an accepted rate-table write and answers OKAY.
+- With a reset that the first stage samples once, ``sch_cmd_ready`` and ``sch_res_valid`` reopen in the cycle in
+  which the logic resets, so a command can be taken and lost, or a discarded result taken.
+
+The RTL on main repairs all four (bench runs ``reset_ports`` and ``held_next``). The repaired design is not part of
+release 1.0, and its layout and sign-off are open (README).
+
