@@ -94,7 +94,9 @@ Where the covering test does not exist yet, the row says so.
      - Model case ``corr_repeat`` against double precision and bench run ``numeric`` on it. The row stays open: the
        model shows 2.65 dB of SINR error on a pool correlated to 0.999 at G/a = 2^14 (``corr_pool``), and up to 23 dB
        for exactly collinear stations at G/a = 2^16 after repeated rejected trials (``corr_repeat``), where a downdate
-       amplifies the rounding of the earlier remove. Restoring the inverse saved before a trial, instead of downdating
+       amplifies the rounding of the earlier remove. Over 30 pools each at G/a = 2^16 with positive definite Gram
+       blocks (``model/accuracy.py``, specification, Number formats), the worst error is 1.37 dB without correlated
+       pairs and up to 26.3 dB with pairs correlated to 0.99 or more. Restoring the inverse saved before a trial, instead of downdating
        it, would remove the drift; it needs memory that the inverse macros do not have today.
    * - S2
      - A reset of one domain leaves the other domain's port open: the AXI port accepts a rate-table write while the

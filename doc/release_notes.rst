@@ -65,7 +65,8 @@ No pending row: nothing of the sign-off or of the own checks fails. Weaknesses t
   target; the IR analysis counts the view's figure and meets 2% with it.
 - Six mutants survive the bench; reading the RTL shows why none changes a result (README, Open items).
 - Accuracy (design review S1): 2.65 dB on a pool correlated to 0.999 at G/a = 2^14, up to 23 dB for collinear
-  stations at G/a = 2^16 after repeated rejected trials.
+  stations at G/a = 2^16 after repeated rejected trials, and up to 26.3 dB over positive definite Gram blocks at
+  G/a = 2^16 with pairs correlated to 0.99 or more (specification, Number formats).
 - The drc check runs the deck on 114 of the die's 570 windows, as in every run; no marker in them.
 
 Known faults
