@@ -2029,6 +2029,186 @@ module srp_tb;
     wait_all(1_500_000, ok);
   endtask
 
+  // ACCESSES WHILE IDLE
+  // With no command held, a rate-table or results access is held by no search, so sch_cmd_ready
+  // must stay high while the access waits for its response, and a command offered then must be
+  // taken in the first cycle that it is offered.
+  localparam int IDLE_WRITE = 0;
+  localparam int IDLE_TABLE_READ = 1;
+  localparam int IDLE_RESULT_READ = 2;
+
+  bit     ready_watch = 1'b0;
+  longint ready_low_cycles = 0;
+  longint ready_low_edge = 0;
+
+  always @(posedge smp) begin
+    if (ready_watch && !sch_cmd_ready) begin
+      if (ready_low_cycles == 0)
+        ready_low_edge = cycle + 1;
+      ready_low_cycles++;
+    end
+  end
+
+  function automatic string idle_access_name(input int kind, input int entry);
+    case (kind)
+      IDLE_WRITE:      return $sformatf("rate-table write of entry %0d", entry);
+      IDLE_TABLE_READ: return $sformatf("rate-table read of entry %0d", entry);
+      default:         return "RESULT_0 read";
+    endcase
+  endfunction
+
+  task automatic watch_ready_start();
+    ready_low_cycles = 0;
+    ready_watch = 1'b1;
+  endtask
+
+  task automatic watch_ready_stop(input string label);
+    ready_watch = 1'b0;
+    if (ready_low_cycles > 0)
+      fail($sformatf("%s: sch_cmd_ready was low in %0d cycles from edge %0d with no command held", label,
+                     ready_low_cycles, ready_low_edge));
+  endtask
+
+  // Waits until the last result has been taken and sch_cmd_ready has risen.
+  task automatic wait_command_ready(input string label);
+    longint waited;
+    waited = 0;
+    while (!(sch_cmd_ready && u_sched.idle() && expected_results.size() == 0) && waited < 1_500_000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!sch_cmd_ready)
+      fail($sformatf("%s: sch_cmd_ready did not rise after the last result", label));
+    if (u_sched.accept_count != u_sched.result_count + discarded)
+      fail($sformatf("%s: a command is still held, so the case was not met", label));
+    @(negedge clk);
+  endtask
+
+  task automatic idle_access_start(input int kind, input int entry, input logic [31:0] value);
+    if (kind == IDLE_WRITE)
+      u_axi.write_start(table_address(entry), value, 4'hF);
+    else
+      u_axi.read_start(kind == IDLE_TABLE_READ ? table_address(entry) : ADDR_RESULT);
+  endtask
+
+  // Blocks until the address and data of the access have been taken.
+  task automatic idle_access_taken(input int kind, output longint taken_edge);
+    longint waited;
+    waited = 0;
+    while (!(kind == IDLE_WRITE ? u_axi.wr_aw_done && u_axi.wr_w_done : u_axi.rd_ar_done) && waited < 1000) begin
+      reset_point();
+      waited++;
+    end
+    if (kind == IDLE_WRITE)
+      taken_edge = (u_axi.wr_aw_edge > u_axi.wr_w_edge) ? u_axi.wr_aw_edge : u_axi.wr_w_edge;
+    else
+      taken_edge = u_axi.rd_ar_edge;
+    if (waited == 1000)
+      fail("an access on an idle block was not taken within 1000 cycles");
+  endtask
+
+  task automatic idle_access_finish(input int kind, input string label, output logic [31:0] data,
+                                    output longint answer_edge);
+    logic [1:0] resp;
+    bit         dropped;
+    bit         timed_out;
+    data = 32'h0;
+    if (kind == IDLE_WRITE) begin
+      u_axi.write_finish(resp, dropped, timed_out);
+      answer_edge = u_axi.wr_b_edge;
+    end else begin
+      u_axi.read_finish(data, resp, dropped, timed_out);
+      answer_edge = u_axi.rd_r_edge;
+    end
+    if (dropped || timed_out || resp != RESP_OKAY)
+      fail($sformatf("%s: response %0d (dropped %0d, timed out %0d)", label, resp, dropped, timed_out));
+  endtask
+
+  // An access on an idle block alone, with sch_cmd_ready watched from its start to its response.
+  task automatic idle_access_alone(input int kind, input int entry, input logic [31:0] value,
+                                   input logic [31:0] expected);
+    logic [31:0] data;
+    longint      taken_edge;
+    longint      answer_edge;
+    string       label;
+
+    label = {"idle ", idle_access_name(kind, entry)};
+    wait_command_ready(label);
+    watch_ready_start();
+    idle_access_start(kind, entry, value);
+    idle_access_taken(kind, taken_edge);
+    idle_access_finish(kind, label, data, answer_edge);
+    watch_ready_stop(label);
+    $display("idle accesses: %s taken at edge %0d and answered at %0d", label, taken_edge, answer_edge);
+    if (kind != IDLE_WRITE && data != expected)
+      fail($sformatf("%s gave %08h, expected %08h", label, data, expected));
+  endtask
+
+  // An access on an idle block with a SEARCH offered gap edges after the first cycle in which the
+  // access waits; the SEARCH must be taken in its first cycle. A write keeps the entry's value, so
+  // the SEARCH sees the same table whichever of the two comes first.
+  task automatic idle_access_command(input int kind, input int entry, input int gap);
+    logic [31:0] data;
+    logic [31:0] entry_zero;
+    longint      taken_edge;
+    longint      offer_edge;
+    longint      answer_edge;
+    longint      start;
+    longint      duration;
+    bit          ok;
+    string       label;
+
+    label = $sformatf("idle %s with a SEARCH offered %0d edges after it was taken", idle_access_name(kind, entry), gap);
+    entry_zero = u_case.entry_of(2, 0)[31:0];
+    wait_command_ready(label);
+    start = u_sched.accept_count;
+    watch_ready_start();
+    idle_access_start(kind, entry, u_case.rate_table[entry]);
+    idle_access_taken(kind, taken_edge);
+    repeat (gap)
+      reset_point();
+    offer_edge = cycle + 2;
+    issue(u_case.cmds[2], u_case.result_of(2), {label, ": the SEARCH"});
+    accept_of_next(start);
+    watch_ready_stop(label);
+    wait_all(1_500_000, ok);
+    duration = u_sched.result_edge - u_sched.accept_edge;
+    idle_access_finish(kind, label, data, answer_edge);
+    $display("idle accesses: %s taken at edge %0d and answered at %0d, SEARCH offered at %0d and taken at %0d",
+             idle_access_name(kind, entry), taken_edge, answer_edge, offer_edge, u_sched.accept_edge);
+    if (answer_edge <= offer_edge)
+      fail({label, ": the access was answered before the SEARCH was offered, so the case was not met"});
+    if (u_sched.accept_edge != offer_edge)
+      fail($sformatf("%s: the SEARCH offered at edge %0d was taken at %0d", label, offer_edge, u_sched.accept_edge));
+    if (kind == IDLE_TABLE_READ && data != u_case.rate_table[entry])
+      fail($sformatf("%s: the read gave %08h, expected %08h", label, data, u_case.rate_table[entry]));
+    if (kind == IDLE_RESULT_READ && data != entry_zero && data != 32'h0)
+      fail($sformatf("%s: the read gave %08h, expected %08h or zero", label, data, entry_zero));
+    if (ok)
+      check_status(2, duration);
+  endtask
+
+  task automatic idle_accesses();
+    logic [31:0] old_entry;
+    logic [31:0] new_entry;
+    longint      duration;
+    int          entry;
+
+    entry = roll(TABLE_LINES);
+    old_entry = u_case.rate_table[entry];
+    new_entry = {~old_entry[31:16], old_entry[15:0]};
+    $display("idle accesses: entry %0d, RESULT_0 of the SEARCH %08h", entry, u_case.entry_of(2, 0)[31:0]);
+    run_command(2, 1'b1, duration);
+    idle_access_alone(IDLE_WRITE, entry, new_entry, 32'h0);
+    idle_access_alone(IDLE_TABLE_READ, entry, 32'h0, new_entry);
+    idle_access_alone(IDLE_WRITE, entry, old_entry, 32'h0);
+    idle_access_alone(IDLE_TABLE_READ, entry, 32'h0, old_entry);
+    idle_access_alone(IDLE_RESULT_READ, entry, 32'h0, u_case.entry_of(2, 0)[31:0]);
+    for (int kind = IDLE_WRITE; kind <= IDLE_RESULT_READ; kind++)
+      for (int gap = 0; gap < 4; gap++)
+        idle_access_command(kind, entry, gap);
+  endtask
+
   task automatic run_held_next(input string part);
     bit ok;
     open_port_case(ok);
@@ -2043,6 +2223,8 @@ module srp_tb;
     if (part == "" || part == "read")
       for (int gap = 0; gap < 4; gap++)
         held_results_read_next(gap);
+    if (part == "" || part == "idle")
+      idle_accesses();
   endtask
 
   // MAIN
@@ -2079,6 +2261,7 @@ module srp_tb;
       "held_next":          run_held_next("");
       "held_next_write":    run_held_next("write");
       "held_next_read":     run_held_next("read");
+      "held_next_idle":     run_held_next("idle");
       default:              fail({"unknown test ", test});
     endcase
     finish_run();
