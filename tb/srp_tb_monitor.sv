@@ -56,6 +56,7 @@ module srp_tb_monitor (
   bit          gram_frozen = 1'b0;    // a waiting command allows no further Gram word
   longint      command_edge = 0;
   bit          set_open = 1'b0;
+  bit          set_closed = 1'b0;     // the last word of a set was taken at the last edge
   bit          result_waiting = 1'b0;
   logic [63:0] result_held = 64'h0;
   logic [2:0]  phase_history = 3'b0;
@@ -67,6 +68,10 @@ module srp_tb_monitor (
   longint      gram_words = 0;
   longint      commands = 0;
   longint      results = 0;
+  bit          write_open = 1'b0;     // an AXI write taken and not yet answered
+  bit          read_open = 1'b0;
+  bit          write_held = 1'b0;     // open when the last result was taken
+  bit          read_held = 1'b0;
 
   function automatic void error(input string message);
     errors++;
@@ -132,6 +137,14 @@ module srp_tb_monitor (
       // COMMAND HOLD AND GRAM ARBITRATION
       if (command_held && sch_cmd_ready)
         error("sch_cmd_ready is high while a command is held");
+
+      // COMMAND READY WHILE IDLE
+      // Only an access taken before the last result may hold sch_cmd_ready low. It is allowed
+      // one cycle after the access is answered, and after a Gram set closes, because the ready
+      // comes from a register.
+      if (!sch_cmd_ready && !command_held && !(|core_stage) && !(|axi_stage) && !set_open && !set_closed
+          && !write_held && !read_held)
+        error("sch_cmd_ready is low with no command held, both domains out of reset, no Gram set open and no access held by the last search");
       if (gram_fire && gram_frozen)
         error($sformatf("Gram word %04h accepted while a command waits after its set (command accepted at edge %0d)", gram_index, command_edge));
 
@@ -148,9 +161,22 @@ module srp_tb_monitor (
     phase_history = {phase_history[1:0], axi_phase};
     result_waiting = sch_res_valid && !sch_res_ready;
     result_held = sch_res_data;
+    set_closed = gram_fire && gram_index[15];
     if (gram_fire) begin
       gram_words++;
       set_open = !gram_index[15];
+    end
+    if (axi_phase && ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready)))
+      write_open = 1'b1;
+    if (axi_phase && s_axi_arvalid && s_axi_arready)
+      read_open = 1'b1;
+    if (s_axi_bvalid) begin
+      write_open = 1'b0;
+      write_held = 1'b0;
+    end
+    if (s_axi_rvalid) begin
+      read_open = 1'b0;
+      read_held = 1'b0;
     end
     if (command_fire) begin
       commands++;
@@ -164,6 +190,14 @@ module srp_tb_monitor (
       results++;
       command_held = 1'b0;
       gram_frozen = 1'b0;
+      write_held = write_open;
+      read_held = read_open;
+    end
+    if (axi_stage[2]) begin
+      write_open = 1'b0;
+      read_open = 1'b0;
+      write_held = 1'b0;
+      read_held = 1'b0;
     end
     if (core_stage[3]) begin
       command_held = 1'b0;
