@@ -324,7 +324,11 @@ Where the covering test does not exist yet, the row says so.
      - After a result, ``sch_cmd_ready`` stays low until every rate-table and results access that the search held is
        carried out on the core side (``core_write_waiting`` and ``core_read_waiting`` from srp_regs).
      - Bench run ``held_next``: a held write behind a held read, and a held RESULT_0 read, each with the next command
-       offered 0 to 3 cycles after the result (cases back_to_back and back_to_back_entry).
+       offered 0 to 3 cycles after the result (cases back_to_back and back_to_back_entry). The same run takes a
+       rate-table write, a rate-table read and a RESULT_0 read with no command held, which must leave
+       ``sch_cmd_ready`` high until they are answered, and offers a SEARCH 2 to 5 cycles after each handshake, which
+       must be taken in its first cycle. In every run the monitor flags ``sch_cmd_ready`` low with no command held,
+       outside the resets, an open Gram set and the accesses that the last search held.
    * - V3
      - A core reset that the first stage samples once lowers the second stage for one ``clk`` cycle, which no
        ``clk_axi`` edge may sample: an accepted rate-table write is then carried out and answered OKAY.
