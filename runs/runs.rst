@@ -196,3 +196,15 @@ fast corner; overflow is global routing's; area is the standard-cell area in um2
      - 0 at the end of every stage's detailed routing, as in trials 8 to 11; signoff drc finds no marker in its
        windows, routing passes
      - 18,100, utilization 51.7%
+   * - trial-13
+     - commit 648ebd9: the RTL that repairs release 1.0's port and held-access faults (design review V1 to V4), the
+       release's flow; ``make final`` from an empty build folder on a new machine, a first base at commit fa07cd6
+       superseded (runs/trial-13/record.rst)
+     - GDS of the base variant and whole sign-off run on it: SIGNOFF FAIL (slack, clocks, rebuilt, record); the ECO
+       rounds not run
+     - -0.0346 at sign-off (SS, func and bist); -0.028 in the flow after global routing
+     - -0.317 at sign-off (32 endpoints)
+     - -0.0146 at FF in shift (62 endpoints, AXI4-Lite inputs); func and bist pass
+     - 0 at global routing (usage 26.33%)
+     - 0 after detailed routing; signoff drc finds no marker in its windows, routing passes
+     - 18,109 (sign-off's cell area)

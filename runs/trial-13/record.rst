@@ -1,0 +1,129 @@
+Trial 13: the repaired RTL's base database and its whole sign-off
+=================================================================
+
+Trial-13 is the first layout of the RTL that repairs release 1.0's faults at the reset ports and at accesses held by
+a search (design review V1 to V4). It ran ``make final`` from an empty build folder on a new machine, at commit
+648ebd9 for the RTL and the flow (later commits change the bench and documents only), and then the whole sign-off on
+the base variant:
+
+.. code-block:: text
+
+   make final
+   signoff run signoff/srp.toml -D variant=base -j 12 --out build/signoff/base-t13
+
+Threads as the Makefile pins them (8 to the clock tree, 12 for routing). The ECO rounds did not run: they take
+longer than the rest of the session.
+
+A first base at commit fa07cd6 was superseded
+---------------------------------------------
+
+The first ``make final`` ran on commit fa07cd6, whose ports were gated with the second reset stage alone, and ended
+after 1 hour 54 minutes (detailed routing 53 minutes, 34,530 violations after the first pass and none after the
+last). The bench then showed that with a reset that the first stage samples once, ``sch_cmd_ready`` and
+``sch_res_valid`` reopen in the cycle in which the logic resets (design review V4, bench run ``reset_ports``):
+
+.. code-block:: text
+
+   edge 2695: rst_n 1 axi_phase 0 | gram 0/0 | cmd 1/0 | res 0/1
+   edge 2696: rst_n 1 axi_phase 1 | gram 0/0 | cmd 1/1 | res 0/1   <- command taken in reset, lost
+
+Commit 648ebd9 makes the port enable the second and third stages together, so the base was built again. Nothing of
+the first base is used.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+   * - synthesis
+     - 8
+   * - floorplan with the scan swap and the grid
+     - 8
+   * - placement with the scan stitch
+     - 14
+   * - clock tree, divider balance, repair and hold across the clocks
+     - 12
+   * - global routing and its repair
+     - 15
+   * - detailed routing (34,291 violations after the first pass, 0 after the last; peak 47.8 GB with swap)
+     - 62
+   * - fill, final report and GDS
+     - 9
+   * - ``make final`` in all
+     - 128
+   * - whole sign-off, 12 jobs
+     - 38
+
+The release build took 3 hours 37 minutes for ``make final`` on the machine that built it, so this machine runs the
+flow in about 60% of the time.
+
+Flow timing
+-----------
+
+After global routing and its repair, the flow's own view (both corners, placement estimate) read setup -28.0 ps (TNS
+-119.2 ps) and hold +10.0 ps. Trial-8's base, release 1.0's, read -43 ps at the same point.
+
+Sign-off on the base database
+-----------------------------
+
+.. code-block:: text
+
+   SIGNOFF FAIL srp (not signed off): 26 passed; failed: slack, clocks, rebuilt, record;
+   not applicable: frozen, antenna, levels, faults
+   FAIL  slack        49 of 54 items passed, 1273 s
+         fail setup/func/SS: -0.034592 ns (at least 0), gen_lane[0].u_lane/u_mac.exponent_al[1]$_SDFF_PP0_/QN to
+              gen_lane[0].u_lane/u_mac.real_product_q[84]$_SDFF_PP0_/D; 32 of 30921 endpoints miss, by 0.3174 ns in all
+         fail hold/shift/SS: -0.002056 ns (at least 0), s_axi_rready to u_regs/rvalid$_SDFFE_PP0P_/D
+         fail hold/shift/TT: -0.01067 ns (at least 0), s_axi_wdata[20] to u_regs/tbl_wdata[20]$_SDFFE_PP0P_/D
+         fail hold/shift/FF: -0.014644 ns (at least 0), s_axi_wdata[20] to u_regs/tbl_wdata[20]$_SDFFE_PP0P_/D;
+              62 of 45447 endpoints miss, by 0.6133 ns in all
+   FAIL  clocks       18 of 21 items passed, 1918 s
+         fail slew/func/TT: 109.6 ps (at most 60), gen_lane[0].u_lane/u_mac.imag_addend_q[14]$_SDFF_PP0_/CLK;
+              16 of 14546 pins over
+   ERROR rebuilt      0 of 1 items passed, 0 s
+         error run: rebuilt.built: there is no file build/views/*.lef
+   FAIL  record       19 of 20 items passed, 0 s
+         fail setup_slack_ns: -0.034592, recorded as 0.007247 (within 0.02)
+
+Every other check passed: equivalence of the final netlist with synthesis (14,546 registers, 111 outputs, 1,886
+macro inputs), the RTL match, LVS (7 of 7), routing (6 of 6), electrical (19 of 19), crossings (8 of 8), the gate-level
+bench (24 of 24: every bench run, the new ``reset_ports`` and ``held_next`` included, on the synthesized and the
+final netlist), IR drop 0.776% on VDD and 1.279% on VSS at 134.17 mW, and the drc deck on its 114 windows. The
+bench, coverage (99.62% of lines, 99.15% of branches) and mutants (96.7% of all, 70.0% of control) ran on the bench
+before the idle-access test of commit ae9d6a8; with that test the mutants check of commit 0e6b683 read 75.0% of
+control (mutant 104 caught).
+
+.. list-table:: Against release 1.0's base (trial-8)
+   :header-rows: 1
+
+   * - figure
+     - trial-8 base
+     - trial-13 base
+   * - setup at SS, sign-off
+     - -57 ps (128 endpoints)
+     - -34.6 ps (32 endpoints)
+   * - hold at FF in shift, sign-off
+     - -10.1 ps
+     - -14.6 ps
+   * - cells in synthesis
+     - 137,429
+     - 137,688
+   * - detailed routing violations after the first pass
+     - 34,495
+     - 34,291
+
+The misses are those that release 1.0's ECO rounds repaired on trial-8's base: setup on the accumulator paths,
+shift-mode hold at the AXI4-Lite inputs, and clock slew at a few leaves, which the first round splits. They stand in
+signoff/pending.
+
+Not run
+-------
+
+- The ECO rounds (``make eco``, ``make eco-route``, ``make eco2``, ``make eco2-route``, ``make eco-vt``), the views
+  and the whole sign-off and own checks on eco_vt. On the machine that built release 1.0 they took about 7 of the
+  chain's 11 hours.
+- The own checks (scan chains, scan shift, clock report, cell mix, floorplan) on the base. The four-state check
+  passed on the RTL of commit 648ebd9 (``scripts/xcheck.sh``).

@@ -10,7 +10,15 @@ over its 18 SRAMs and scan.
 
 The specification is in doc/plan.rst, the ports and registers in doc/interface.rst, the review of the plan in
 doc/design_review.rst, the notes for chip integration in doc/integration.rst, and the release in
-doc/release_notes.rst. **Release 1.0 is signed off**: built from a clean clone with an empty build folder by the
+doc/release_notes.rst.
+
+**The RTL on main is not signed off.** It repairs four faults at the reset ports and at accesses held by a search
+that simulations at the ports found in release 1.0 (design review V1 to V4; commits fa07cd6 and 648ebd9), and its
+layout runs as trial-13 (runs/trial-13/record.rst): the ECO rounds and the whole sign-off of the repaired design are
+open, because the chain takes longer than one working session. Release 1.0 keeps those faults
+(doc/release_notes.rst, Known faults).
+
+**Release 1.0 is signed off** on the RTL of commit 98544ca: built from a clean clone with an empty build folder by the
 committed Makefile targets, stage by stage, its database (variant eco_vt) ended SIGNOFF PASS in the whole sign-off
 run with the release bars (``signoff run signoff/srp.toml --release``; 30 checks passed; frozen, antenna, levels and
 faults not applicable), with setup +7.2 ps at SS and hold +2.1 ps at FF, and the own checks pass 7 of 7
@@ -29,10 +37,16 @@ test, written in its commit and in the run record. Since the freeze:
   not finish (trial-4). The specification accepts two to four lanes with the move time scaled.
 - the lane's accumulate-mode decode is registered from stage 5 of its pipeline record (commit d8e85bc), for
   trial-6's sign-off setup report (design review U6). The record shifts every cycle, so the behaviour is unchanged.
+- every port ready and valid is ANDed with its domain's port enable, the second and third reset stages, instead of
+  being loaded from the second stage (commits fa07cd6 and 648ebd9, design review V1 and V4); after a result,
+  ``sch_cmd_ready`` stays low until the rate-table and results accesses that the search held are carried out (V2);
+  and the AXI4-Lite side sees the core's port enable stretched by one ``clk`` cycle (V3). The reasons are the
+  failing bench runs ``reset_ports`` and ``held_next``, written from the specification, which fail on release 1.0's
+  RTL and pass on the repaired one.
 
 ## Targets and measured results
 
-All figures come from the release run: the whole sign-off with the release bars on the release build's variant eco_vt
+The table gives release 1.0, on the RTL before the repairs above. All figures come from the release run: the whole sign-off with the release bars on the release build's variant eco_vt
 (``make signoff-command SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release`` in a clean clone of commit 98544ca, whose build
 inputs are those of commit d8519bd), and from the own checks on the same database (``make signoff-scripts``, within
 ``make signoff``), unless a row names another run. The release run compared its figures with runs/signoff.csv (the
@@ -66,32 +80,45 @@ for byte the same (``make signoff: PASS``); trial-12's run had written it first.
 
 ## Open items
 
-The pending list (signoff/pending) is empty: no check of the sign-off or of the project fails on the release database
-and views. No target is missed. What stays open are the weaknesses below.
-
+- **The repaired RTL is not signed off.** Trial-13 built its routed base database with ``make final`` (2 hours 8
+  minutes on this machine) and ran the whole sign-off on it: SIGNOFF FAIL, with setup -34.6 ps at SS, shift-mode
+  hold -14.6 ps at FF and clock slew at 16 register pins open, as on trial-8's base before the ECO rounds, the views
+  not yet written (rebuilt) and the record still release 1.0's; equivalence, the RTL match, LVS, routing, DRC in
+  its windows, electrical, crossings, IR drop and the gate-level bench pass (runs/trial-13/record.rst). The ECO rounds (``make eco`` to ``make eco-vt``), the views and the whole sign-off on
+  eco_vt have not run on it. On this machine they took about 7 of the chain's 11 hours in the release build, which
+  is more than the rest of a session after the base. The pending list holds the base's misses.
+- The ECO's skew step now queries the slack before it checks a delayed leaf in a later round (commit 6b45767), so
+  that the check reads the arrivals with the new buffer. It has not run yet: it is first used in the repaired
+  design's second round.
 - The release build from a clean checkout ran ``make signoff``'s chain stage by stage over three sessions (a stage
-  that a session's end stopped ran again from its start), not in one command: the chain takes about 11 hours on this
-  machine, more than a session. ``make signoff`` with ``SIGNOFF_ARGS="--release --record"`` is refused by the
-  sign-off command (a release compares its figures with the record, which a run of its own writes), so the release
-  run is ``make signoff-command SIGNOFF_ARGS=--release`` after the build; ``make signoff SIGNOFF_ARGS=--record`` on the
-  built stages then ended ``make signoff: PASS`` (runs/release/record.rst).
-- The ECO's skew step, in a later round, checks a leaf again after its delay buffer with arrivals that the edit left
-  stale, so that check judged nothing in trial-11 (runs/trial-11/record.rst); a slack query before it
-  (``sta::worst_slack_cmd``) brings the timer up to date, not yet in the flow.
+  that a session's end stopped ran again from its start), not in one command: the chain takes about 11 hours on
+  the machine that built it, more than a session. ``make signoff`` with ``SIGNOFF_ARGS="--release --record"`` is
+  refused by the sign-off command (a release compares its figures with the record, which a run of its own writes), so
+  the release run is ``make signoff-command SIGNOFF_ARGS=--release`` after the build; ``make signoff
+  SIGNOFF_ARGS=--record`` on the built stages then ended ``make signoff: PASS`` (runs/release/record.rst).
 - A second-round repair times what it touches with the placement estimate, which read pin swaps as 8 to 11 ps of
   gain; the Vt stage closed the last picoseconds with the sign-off's parasitics instead (design review U7).
 - The two-port SRAM draws 5.51 mW in its own view, 1.01 mW above the 4.5 mW at which the specification states the IR
   drop target. The IR analysis counts the view's figure (the locked limits give it no adder), so it is 1.01 mW more
   pessimistic there than the target asks, and meets 2% with it; the power figure includes it.
-- Six mutants survive the bench (commit 834fdc4, and the same six in the release run). Each passes every run, and
-  reading the RTL shows why none changes a result. Mutant 102 (a lane issuing while a prefetch is one stage old)
-  delays some moves by 4 to 12 cycles in the corners run, and the specification fixes no move's cycle count. Mutant
-  21 leaves a row energy exact but one step less normalized, and the SINR engine uses it only in exact products.
-  Mutant 93 reloads a lane's member list in every cycle but the move's, which the sequencer holds constant over that
-  time. Mutant 100 removes a term that is never true when it matters. Mutants 110 and 111 drop resets of pipeline
-  fields that are read only under a valid stage code. The sign-off's proof did not settle them within its time.
-- Accuracy (design review S1): 2.65 dB on a pool correlated to 0.999 at G/a = 2^14, up to 23 dB for collinear
-  stations at G/a = 2^16 after repeated rejected trials.
+- Six mutants survive the bench on the repaired RTL (sign-off mutants check of commit 0e6b683: 96.7% of all, 75.0%
+  of control). Each passes every run, and reading the RTL shows why none changes a result. Mutant 101 (a lane
+  issuing while a prefetch is one stage old) delays some moves by 4 to 12 cycles in the corners run, and the
+  specification fixes no move's cycle count. Mutant 21 leaves a row energy exact but one step less normalized, and
+  the SINR engine uses it only in exact products. Mutant 93 reloads a lane's member list in every cycle but the
+  move's, which the sequencer holds constant over that time. Mutant 99 removes a term that is never true when it
+  matters. Mutants 109 and 110 drop resets of pipeline fields that are read only under a valid stage code. The
+  sign-off's proof did not settle them within its time. By their descriptions they are the six that release 1.0's
+  run numbered 21, 93, 100, 102, 110 and 111; the numbers follow the netlist.
+- The bench's checks of held accesses have limits: the command after a result is held for about nine cycles
+  whatever its offset, so offsets of 0 to 3 cycles meet the same interleaving; a write repeated with a command puts
+  back the entry's own value, so only the writes without a command show that the write took effect; and the
+  monitor's idle check on ``sch_cmd_ready`` allows one cycle after a response or a closing Gram set, which the
+  specification does not bound. Every run uses the default seed.
+- Accuracy (design review S1): 2.65 dB on a pool correlated to 0.999 at G/a = 2^14 and up to 23 dB for collinear
+  stations at G/a = 2^16 after repeated rejected trials; over positive definite Gram blocks at G/a = 2^16, 1.37 dB
+  without correlated pairs and up to 26.3 dB with pairs correlated to 0.99 or more (``python3 model/accuracy.py``,
+  specification, Number formats).
 
 ## Tools
 
@@ -126,10 +153,11 @@ the scan chain trace and the scan shift simulation through every chain on the fi
 skew at SS and FF with the SDC's OCV derates, the Vt mix and utilization, the floorplan check and the four-state
 simulation. A release is judged after that by a run of its own, `make signoff-command SIGNOFF_ARGS=--release`, which
 compares its figures with runs/signoff.csv: the command refuses `--release` and `--record` in one run. Times of the
-release build from a clean clone on this machine (runs/release/record.rst): `make final` 3 hours 37 minutes on 8 to 12
+release build from a clean clone on the machine that built it (runs/release/record.rst): `make final` 3 hours 37 minutes on 8 to 12
 threads (detailed routing up to 48.9 GB of memory in trial-8: the machine needs swap beside 47 GB), `make eco` 3 hours
 2 minutes, `make eco-route` 71 minutes, `make eco2` 1 hour 42 minutes, `make eco2-route` 14, `make eco-vt` 36, the
-views and the own checks 31, the release run 60 minutes on 12 jobs: about 11 hours in all. `make
+views and the own checks 31, the release run 60 minutes on 12 jobs: about 11 hours in all. On the machine of
+trial-13, `make final` took 2 hours 8 minutes and the whole sign-off on 12 jobs 38 minutes. `make
 signoff-bad` shows each own check failing on a damaged input, and `make views-bad` each check of the views. `make
 estimate-compare` compares the resizer's parasitic estimates with the sign-off's on the routed base database. `make
 ir-estimate` judges a power grid before routing.
