@@ -119,10 +119,37 @@ The misses are those that release 1.0's ECO rounds repaired on trial-8's base: s
 shift-mode hold at the AXI4-Lite inputs, and clock slew at a few leaves, which the first round splits. They stand in
 signoff/pending.
 
+Probe of the first ECO round
+----------------------------
+
+The first round's steps then ran by hand on the base (``make eco-copy``, ``make eco-shift-hold``, ``make
+eco-timing``), with the SS and FF parasitics of the whole sign-off run above copied into the round's folder in
+place of ``make eco-parasitics``, which extracts the same database with the same command. The probe was stopped in
+its detailed routing at the end of the session, so its database is not judged. From its log:
+
+.. code-block:: text
+
+   eco_shift_hold: u_regs/write_strobe[0]$_SDFFE_PP0P_/D -10.19 ps, 2 buffers, 12.49 ps
+   eco_timing: 118 delay buffers for shift-mode hold
+   eco_timing: 3 clock drivers over 55 ps at SS, 3 new leaf buffers
+   worst slack max -34.6      (before the edits, with the sign-off's parasitics)
+   eco_timing: 824 endpoints under 35 ps, 862 scan flops to SLVT
+   eco_skew: 507 leaves, 4 delayed by one 15 ps stage
+   worst slack max 22.7       (after the repair, at the round's estimate)
+   worst slack min 5.2
+   eco_timing: 135938 cells locked (1240 of them in a new Vt flavour), 7155 new or resized
+   eco_timing: 2716 nets rerouted
+
+Before its edits the round reads the sign-off's setup figure exactly (-34.6 ps), and its repair ends at +22.7 ps of
+setup and +5.2 ps of hold at its estimate, where release 1.0's first round (trial-10) ended at +1.5 ps and +5.0 ps.
+The leaves over 55 ps of clock slew at SS (108.9 ps at ``imag_accumulator[72]``) are split, which addresses the
+clocks miss.
+
 Not run
 -------
 
-- The ECO rounds (``make eco``, ``make eco-route``, ``make eco2``, ``make eco2-route``, ``make eco-vt``), the views
+- The ECO rounds as make targets (``make eco``, ``make eco-route``, ``make eco2``, ``make eco2-route``, ``make
+  eco-vt``; the probe above stopped in the first round's detailed routing), the views
   and the whole sign-off and own checks on eco_vt. On the machine that built release 1.0 they took about 7 of the
   chain's 11 hours.
 - The own checks (scan chains, scan shift, clock report, cell mix, floorplan) on the base. The four-state check

@@ -84,7 +84,9 @@ for byte the same (``make signoff: PASS``); trial-12's run had written it first.
   minutes on this machine) and ran the whole sign-off on it: SIGNOFF FAIL, with setup -34.6 ps at SS, shift-mode
   hold -14.6 ps at FF and clock slew at 16 register pins open, as on trial-8's base before the ECO rounds, the views
   not yet written (rebuilt) and the record still release 1.0's; equivalence, the RTL match, LVS, routing, DRC in
-  its windows, electrical, crossings, IR drop and the gate-level bench pass (runs/trial-13/record.rst). The ECO rounds (``make eco`` to ``make eco-vt``), the views and the whole sign-off on
+  its windows, electrical, crossings, IR drop and the gate-level bench pass (runs/trial-13/record.rst). A probe of
+  the first ECO round on that base repaired it to +22.7 ps of setup and +5.2 ps of hold at the round's estimate
+  and was stopped in its detailed routing. The ECO rounds (``make eco`` to ``make eco-vt``), the views and the whole sign-off on
   eco_vt have not run on it. On this machine they took about 7 of the chain's 11 hours in the release build, which
   is more than the rest of a session after the base. The pending list holds the base's misses.
 - The ECO's skew step now queries the slack before it checks a delayed leaf in a later round (commit 6b45767), so
