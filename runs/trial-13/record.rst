@@ -145,6 +145,11 @@ setup and +5.2 ps of hold at its estimate, where release 1.0's first round (tria
 The leaves over 55 ps of clock slew at SS (108.9 ps at ``imag_accumulator[72]``) are split, which addresses the
 clocks miss.
 
+Its detailed routing stopped three minutes into the first pass with DRT-1231 (``Pin
+gen_lane\[1\].u_lane/u_energy.entry_energy\[1\]\[4\]$_SDFFCE_PN0P_/SE does not have access point``), as trial-10's
+did after 50 minutes. The round destroyed that net's wires and routed again, and the second attempt was stopped in
+its first pass about 20 minutes later, when the session ended.
+
 Not run
 -------
 
