@@ -213,6 +213,33 @@ module srp_tb;
       @(posedge clk);
   endtask
 
+  // CORE RESET AT THE PINS
+  // rst_n is held low at the given number of clk edges, and the task returns 0.3 period before the last of them
+  // (edge s). A transfer queued then is offered in the cycle that ends at edge s + 1, the first with rst_n high.
+  task automatic enter_core_reset(input int edges, output longint first_low);
+    reset_point();
+    rst_n = 1'b0;
+    first_low = cycle + 1;
+    repeat (edges - 1)
+      reset_point();
+  endtask
+
+  task automatic release_core_reset(output longint release_edge);
+    reset_point();
+    rst_n = 1'b1;
+    release_edge = cycle + 1;
+  endtask
+
+  // A 3 ns pulse is sampled low at three clk edges, or at two when its first edge resolves high.
+  function automatic string core_reset_form(input int edges);
+    case (edges)
+      1:       return "a core reset sampled at one edge, shorter than the minimum";
+      2:       return "a 3 ns core reset whose first edge resolves high";
+      3:       return "a 3 ns core reset";
+      default: return $sformatf("a core reset of %0d edges", edges);
+    endcase
+  endfunction
+
   // RESULT CHECK
   // Every command pushes its expected result; results are compared in order as they arrive.
   logic [63:0] expected_results [$];
@@ -1496,12 +1523,17 @@ module srp_tb;
 
   task automatic run_reset_core();
     bit ok;
+    int edges;
     int targets [] = '{T_GRAM, T_GRAM_LAST, T_GRAM_LATE, T_CMD, T_RES, T_AW, T_AW, T_W, T_B, T_AR, T_AR, T_R};
     open_reset_case(ok);
     if (!ok)
       return;
-    foreach (targets[i])
-      reset_scenario($sformatf("core %0d", i), 1'b1, 1'b0, targets[i], i % 2, 2 + roll(7), 0, -1, 1'b0);
+    // Two to eight edges low, so the shortest stands for a 3 ns reset whose first edge resolves high.
+    foreach (targets[i]) begin
+      edges = 2 + roll(7);
+      reset_scenario($sformatf("core %0d, %s", i, core_reset_form(edges)), 1'b1, 1'b0, targets[i], i % 2, edges, 0, -1,
+                     1'b0);
+    end
     held_access_scenario("core held table", 1'b0, 1'b1);
     held_access_scenario("core held results", 1'b1, 1'b1);
     held_access_scenario("core held table read", 1'b0, 1'b0);
@@ -1529,10 +1561,15 @@ module srp_tb;
     open_reset_case(ok);
     if (!ok)
       return;
+    // Each core reset runs in both forms of a 3 ns pulse, since two and three edges meet clk_axi differently.
     for (int offset = 0; offset < 2; offset++) begin
-      reset_scenario($sformatf("shortest core, phase %0d", offset), 1'b1, 1'b0, channels[roll(5)], offset, 2, 0, -1, 1'b1);
+      for (int edges = 2; edges <= 3; edges++)
+        reset_scenario($sformatf("shortest core, %s, phase %0d", core_reset_form(edges), offset), 1'b1, 1'b0,
+                       channels[roll(5)], offset, edges, 0, -1, 1'b1);
       reset_scenario($sformatf("shortest AXI, phase %0d", offset), 1'b0, 1'b1, channels[roll(5)], offset, 0, 4, -1, 1'b1);
-      reset_scenario($sformatf("shortest both, phase %0d", offset), 1'b1, 1'b1, channels[roll(5)], offset, 2, 4, -1, 1'b1);
+      for (int edges = 2; edges <= 3; edges++)
+        reset_scenario($sformatf("shortest both, %s, phase %0d", core_reset_form(edges), offset), 1'b1, 1'b1,
+                       channels[roll(5)], offset, edges, 4, -1, 1'b1);
     end
     reset_scenario("AXI pulse inside a core reset", 1'b1, 1'b0, channels[roll(5)], roll(2), 16, 4, 5, 1'b1);
   endtask
@@ -1560,52 +1597,52 @@ module srp_tb;
   // monitor holds every ready and valid of the domain low from the second of them until one cycle
   // after the logic behind the port leaves reset; these scenarios add what each port must do then.
 
-  // A set written again from the first cycle after a core reset of two edges. A word taken while the
-  // reset is being entered never reaches a bank, and the stale word shows in the group's result.
-  task automatic gram_after_reset();
-    longint reset_edge;
+  // A set written again from the first edge with rst_n high after a core reset at the minimum length. A word taken
+  // while the reset is being entered never reaches a bank, and the stale word shows in the group's result.
+  task automatic gram_after_reset(input int edges);
+    longint first_low;
+    longint release_edge;
     longint first_edge;
     bit     ok;
 
-    $display("reset ports: Gram set written again from the first cycle after a core reset of two edges");
+    $display("reset ports: Gram set written again from the first edge after %s", core_reset_form(edges));
     for (int word = 0; word < 64; word++)
       u_gram.push({word == 63, 4'h0, 5'd0, 6'(word)}, {random_word(), random_word()});
     wait_gram();
     cycles(4);
 
-    reset_point();
-    rst_n = 1'b0;
-    reset_edge = cycle + 1;
-    trace_window(16);
-    u_gram.watch(reset_edge);
-    reset_point();
+    trace_window(20);
+    enter_core_reset(edges, first_low);
+    u_gram.watch(first_low);
     push_set();
-    reset_point();
-    rst_n = 1'b1;
+    release_core_reset(release_edge);
     wait_gram();
 
     first_edge = u_gram.watch_edge;
-    $display("reset ports: reset sampled at edges %0d and %0d, first word of the set taken at edge %0d", reset_edge,
-             reset_edge + 1, first_edge);
-    if (first_edge < reset_edge + 6)
+    $display("reset ports: rst_n low at edges %0d to %0d, first word of the set offered at edge %0d and taken at edge %0d",
+             first_low, release_edge - 1, release_edge, first_edge);
+    if (first_edge < release_edge + 4)
       fail($sformatf("the first word of the set was taken at edge %0d, but gram_ready must be low from edge %0d to edge %0d",
-                     first_edge, reset_edge + 2, reset_edge + 5));
-    else if (first_edge > reset_edge + 8)
+                     first_edge, first_low + 2, release_edge + 3));
+    else if (first_edge > release_edge + 6)
       fail($sformatf("the first word of the set, valid since the release, was not taken by edge %0d (taken at %0d)",
-                     reset_edge + 8, first_edge));
-    issue(u_case.cmds[0], u_case.result_of(0), "EVALUATE of every station after the set was written again");
+                     release_edge + 6, first_edge));
+    issue(u_case.cmds[0], u_case.result_of(0), $sformatf("EVALUATE of every station after the set was written again after %s",
+                                                         core_reset_form(edges)));
     wait_all(1_500_000, ok);
   endtask
 
-  // A result that waits through a core reset of two edges, with sch_res_ready high from the
-  // release on. The reset discards the command, so the result must not be offered again.
-  task automatic result_through_reset();
-    longint reset_edge;
+  // A result that waits through a core reset at the minimum length, with sch_res_ready high and the next command
+  // offered from the first edge with rst_n high. The reset discards the command, so the result must not be offered
+  // again.
+  task automatic result_through_reset(input int edges);
+    longint first_low;
+    longint release_edge;
     longint taken;
     longint accepted;
     bit     ok;
 
-    $display("reset ports: result waiting through a core reset of two edges, sch_res_ready high from the release");
+    $display("reset ports: result waiting through %s, sch_res_ready high from the release", core_reset_form(edges));
     u_sched.hold_ready = 1'b1;
     issue(u_case.cmds[2], u_case.result_of(2), "SEARCH whose waiting result a core reset discards");
     while (!sch_res_valid)
@@ -1614,22 +1651,17 @@ module srp_tb;
     taken = u_sched.result_count;
     accepted = u_sched.accept_count;
 
-    // The next command is offered in the cycle of the release, with the result port open.
-    reset_point();
-    rst_n = 1'b0;
-    reset_edge = cycle + 1;
-    trace_window(16);
-    reset_point();
+    trace_window(20);
+    enter_core_reset(edges, first_low);
     u_sched.ready_percent = 100;
     u_sched.hold_ready = 1'b0;
-    issue(u_case.cmds[2], u_case.result_of(2), "SEARCH offered at the release of a core reset");
-    reset_point();
-    rst_n = 1'b1;
+    issue(u_case.cmds[2], u_case.result_of(2), $sformatf("SEARCH offered at the release of %s", core_reset_form(edges)));
+    release_core_reset(release_edge);
     for (int n = 0; n < 12; n++) begin
       @(posedge smp);
       if (sch_res_valid)
-        fail($sformatf("sch_res_valid is high at edge %0d after a core reset sampled at edges %0d and %0d (ready %0d)",
-                       cycle + 1, reset_edge, reset_edge + 1, sch_res_ready));
+        fail($sformatf("sch_res_valid is high at edge %0d after a core reset with rst_n low at edges %0d to %0d (ready %0d)",
+                       cycle + 1, first_low, release_edge - 1, sch_res_ready));
     end
     if (u_sched.result_count != taken)
       fail($sformatf("%0d results were taken after the core reset, for a command that it discarded (last at edge %0d)",
@@ -1640,11 +1672,13 @@ module srp_tb;
       void'(expected_labels.pop_front());
       results_checked++;
     end
+    $display("reset ports: rst_n low at edges %0d to %0d, command offered at edge %0d and taken at edge %0d", first_low,
+             release_edge - 1, release_edge, u_sched.accept_edge);
     if (u_sched.accept_count != accepted + 1)
       fail("the command offered at the release was not taken within 12 cycles");
-    else if (u_sched.accept_edge < reset_edge + 6 || u_sched.accept_edge > reset_edge + 8)
+    else if (u_sched.accept_edge < release_edge + 4 || u_sched.accept_edge > release_edge + 6)
       fail($sformatf("the command offered at the release was taken at edge %0d, outside edges %0d to %0d",
-                     u_sched.accept_edge, reset_edge + 6, reset_edge + 8));
+                     u_sched.accept_edge, release_edge + 4, release_edge + 6));
     wait_all(1_500_000, ok);
   endtask
 
@@ -1739,10 +1773,11 @@ module srp_tb;
   endtask
 
   // A core reset that the first stage samples at one clk edge only, which ends no clk_axi cycle,
-  // stands for a 2 ns pulse whose edges both resolve high. A rate-table write accepted at the
-  // clk_axi edge just before it must be answered SLVERR, and a command offered from the release
-  // must be taken once the port opens and answered. With busy set, a result also waits through the
-  // reset, with the result port open from the release.
+  // stands for a 2 ns pulse whose edges both resolve high, shorter than the minimum length. A
+  // rate-table write accepted at the clk_axi edge just before it must be answered SLVERR, and a
+  // command offered from the cycle after the release must be taken once the port opens and
+  // answered. With busy set, a result also waits through the reset, with the result port open from
+  // the release.
   task automatic once_sampled_reset(input int trial, input bit busy);
     int          entry;
     logic [31:0] old_entry;
@@ -1862,10 +1897,14 @@ module srp_tb;
     open_port_case(ok);
     if (!ok)
       return;
-    if (part == "" || part == "gram")
-      gram_after_reset();
-    if (part == "" || part == "result")
-      result_through_reset();
+    if (part == "" || part == "gram") begin
+      gram_after_reset(2);
+      gram_after_reset(3);
+    end
+    if (part == "" || part == "result") begin
+      result_through_reset(2);
+      result_through_reset(3);
+    end
     if (part == "" || part == "beats") begin
       beats_through_axi_reset(1'b1, 4);
       beats_through_axi_reset(1'b0, 4);
