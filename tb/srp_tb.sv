@@ -461,8 +461,8 @@ module srp_tb;
   // case reads, so that a lost last word shows in the result.
   localparam logic [10:0] LAST_WORD = 11'h7FC;
 
-  task automatic push_set();
-    for (int word = 0; word < GRAM_WORDS; word++)
+  task automatic push_set(input int first_word = 0);
+    for (int word = first_word; word < GRAM_WORDS; word++)
       if (11'(word) != LAST_WORD)
         u_gram.push({5'h0, 11'(word)}, u_case.gram[word]);
     u_gram.push({5'h10, LAST_WORD}, u_case.gram[LAST_WORD]);
@@ -1879,6 +1879,97 @@ module srp_tb;
     write_reg(table_address(entry), old_entry);
   endtask
 
+  // A command and the first word of a Gram set offered together at the first edge with rst_n high after a core
+  // reset at the minimum length. Both must wait until the ports open, and the word then opens a set whose other
+  // words come about 40 cycles later. The command must wait for the set's last word, and so must the EVALUATE of
+  // every station queued behind it. A noise set over every norm word goes first, so a search of a partial set fails.
+  task automatic offers_at_release(input int edges);
+    longint first_low;
+    longint release_edge;
+    longint command_edge;
+    longint word_edge;
+    longint last_edge;
+    longint first_result_edge;
+    longint next_accept_edge;
+    longint results_before;
+    longint accepts_before;
+    longint waited;
+    string  form;
+
+    form = core_reset_form(edges);
+    $display("reset ports: EVALUATE and first Gram word offered at the first edge after %s", form);
+    push_noise_set();
+    wait_gram();
+    wait_command_ready({"offers at the release of ", form});
+    cycles(4);
+    results_before = u_sched.result_count;
+    accepts_before = u_sched.accept_count;
+    first_result_edge = 0;
+    next_accept_edge = 0;
+
+    // OFFERS AT THE RELEASE
+    trace_window(20);
+    enter_core_reset(edges, first_low);
+    u_sched.watch(first_low);
+    u_gram.watch(first_low);
+    issue(u_case.cmds[1], u_case.result_of(1), $sformatf("EVALUATE of stations 0 to 7 offered at the release of %s", form));
+    u_gram.push({5'h0, 11'h0}, u_case.gram[0]);
+    release_core_reset(release_edge);
+
+    // REST OF THE SET AND THE NEXT COMMAND
+    waited = 0;
+    while (u_sched.result_count < results_before + 2 && waited < 100_000) begin
+      reset_point();
+      waited++;
+      if (cycle + 1 == release_edge + 6)
+        issue(u_case.cmds[0], u_case.result_of(0), $sformatf("EVALUATE of every station offered after %s", form));
+      if (cycle + 1 == release_edge + 40)
+        push_set(1);
+      if (first_result_edge == 0 && u_sched.result_count > results_before)
+        first_result_edge = u_sched.result_edge;
+      if (next_accept_edge == 0 && u_sched.accept_count >= accepts_before + 2)
+        next_accept_edge = u_sched.accept_edge;
+    end
+    wait_gram();
+
+    command_edge = u_sched.watch_hit ? u_sched.watch_edge : 0;
+    word_edge = u_gram.watch_hit ? u_gram.watch_edge : 0;
+    last_edge = u_gram.last_edge;
+    $display("reset ports: rst_n low at edges %0d to %0d; EVALUATE and first word offered at edge %0d, taken at edges %0d and %0d",
+             first_low, release_edge - 1, release_edge, command_edge, word_edge);
+    $display("reset ports: last word of the set at edge %0d, first result at edge %0d, EVALUATE of every station taken at edge %0d, its result at edge %0d",
+             last_edge, first_result_edge, next_accept_edge, u_sched.result_edge);
+
+    // CHECKS
+    if (!u_sched.watch_hit || command_edge > release_edge + 6)
+      fail($sformatf("the EVALUATE offered at edge %0d after %s was not taken by edge %0d", release_edge, form,
+                     release_edge + 6));
+    else if (command_edge < release_edge + 4)
+      fail($sformatf("the EVALUATE offered at edge %0d after %s was taken at edge %0d, but sch_cmd_ready must be low from edge %0d to edge %0d",
+                     release_edge, form, command_edge, first_low + 2, release_edge + 3));
+    if (!u_gram.watch_hit || word_edge > release_edge + 6)
+      fail($sformatf("the first Gram word offered at edge %0d after %s was not taken by edge %0d", release_edge, form,
+                     release_edge + 6));
+    else if (word_edge < release_edge + 4)
+      fail($sformatf("the first Gram word offered at edge %0d after %s was taken at edge %0d, but gram_ready must be low from edge %0d to edge %0d",
+                     release_edge, form, word_edge, first_low + 2, release_edge + 3));
+    if (u_gram.last_index != {5'h10, LAST_WORD})
+      fail($sformatf("the last Gram transfer carried index %04h, not the set's last word", u_gram.last_index));
+    if (u_sched.result_count < results_before + 2)
+      fail($sformatf("%0d of the two commands were answered within %0d cycles", u_sched.result_count - results_before,
+                     waited));
+    else if (first_result_edge <= last_edge || next_accept_edge <= last_edge)
+      fail($sformatf("a command was answered at edge %0d or taken at edge %0d, before the set's last word at edge %0d",
+                     first_result_edge, next_accept_edge, last_edge));
+
+    // A lost command is reported once, and the next form starts clean.
+    if (expected_results.size() > 0) begin
+      results_checked += expected_results.size();
+      expected_results.delete();
+      expected_labels.delete();
+    end
+  endtask
+
   task automatic open_port_case(output bit ok);
     open_case(case_name, ok);
     if (!ok)
@@ -1913,6 +2004,10 @@ module srp_tb;
     if (part == "" || part == "once") begin
       for (int trial = 0; trial < 4; trial++)
         once_sampled_reset(trial, trial >= 2);
+    end
+    if (part == "" || part == "offers") begin
+      offers_at_release(2);
+      offers_at_release(3);
     end
   endtask
 
@@ -2297,6 +2392,7 @@ module srp_tb;
       "reset_ports_result": run_reset_ports("result");
       "reset_ports_beats":  run_reset_ports("beats");
       "reset_ports_once":   run_reset_ports("once");
+      "reset_ports_offers": run_reset_ports("offers");
       "held_next":          run_held_next("");
       "held_next_write":    run_held_next("write");
       "held_next_read":     run_held_next("read");
