@@ -1597,8 +1597,9 @@ module srp_tb;
   // monitor holds every ready and valid of the domain low from the second of them until one cycle
   // after the logic behind the port leaves reset; these scenarios add what each port must do then.
 
-  // A set written again from the first edge with rst_n high after a core reset at the minimum length. A word taken
-  // while the reset is being entered never reaches a bank, and the stale word shows in the group's result.
+  // A set written again from the first edge with rst_n high after a core reset at the minimum length. Its first
+  // word must wait until gram_ready opens again. A word taken earlier can still land in its bank, so the window
+  // check catches it and the group's result may not.
   task automatic gram_after_reset(input int edges);
     longint first_low;
     longint release_edge;
