@@ -5,7 +5,7 @@ The plan was reviewed against the requirements by working concrete cases through
 its severity, the fix that the specification now holds, and the test or run that covers it. Rows R1 to R9 come from the
 first review of the plan; rows S1 to S5 from a second reading of the plan and the requirements, and S6 from a
 failing bench run. Rows T1 to T4 come from a review of the build at two lanes (``LANES = 2`` in srp_top), and rows U1 to U10 from the
-closure of trial-5's misses. Rows V1 to V4 come from simulations at the ports of the signed-off release 1.0 at the
+closure of trial-5's misses. Rows V1 to V5 come from simulations at the ports of the signed-off release 1.0 at the
 shortest resets and with commands back to back.
 Where the covering test does not exist yet, the row says so.
 
@@ -314,9 +314,9 @@ Where the covering test does not exist yet, the row says so.
        reset with the block.
      - high
      - Each ready and valid is ANDed with its domain's port enable (row R4); the handshakes use the gated ports.
-     - Bench run ``reset_ports``: a Gram set written again from the first cycle after a 2 ns core reset and an
-       EVALUATE of every station, a result waiting through a 2 ns core reset, B and R beats waiting through a 4 ns
-       AXI reset.
+     - Bench run ``reset_ports``: a Gram set written again from the first cycle after a 3 ns core reset and an
+       EVALUATE of every station, a result waiting through a 3 ns core reset, each with the reset low at three edges
+       and at two (a 3 ns pulse whose first edge resolves high), B and R beats waiting through a 4 ns AXI reset.
    * - V2
      - A rate-table write held behind a held read is carried out only after the next search, and a held results read
        returns the empty list of the next command, when that command follows the result within a few cycles.
@@ -344,3 +344,15 @@ Where the covering test does not exist yet, the row says so.
      - The port enable is the second and third stages together.
      - Bench run ``reset_ports``: a command offered from the release and a result waiting through a once-sampled
        core reset, and a once-sampled AXI reset.
+   * - V5
+     - A 2 ns core reset may be sampled by the first stage at its last edge only. The second stage then falls one
+       edge after the release, so a command offered at that edge is taken and dropped by the logic's reset (no
+       result), and a Gram set's first word taken there lets a later command read the partial set.
+     - high
+     - The minimum ``rst_n`` length is three ``clk`` cycles (3 ns), which the first stage samples at least twice, so
+       every port is closed at the first edge after the release. ``axi_rst_n`` keeps 4 ns, because an AXI4-Lite
+       master raises a valid only after the reset is high.
+     - Bench run ``reset_ports`` (part ``offers``): an EVALUATE and a set's first word offered at the first edge
+       after a 3 ns core reset, with the reset low at two and at three edges, the rest of the set 40 cycles later
+       and an EVALUATE of every station after the ports open. Both commands are answered, the second after the
+       set's last word. Runs ``reset_short`` and ``reset_core`` at 3 ns and longer.

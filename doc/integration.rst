@@ -112,12 +112,12 @@ The SoC needs no synchronizer of its own. Each pin's route inside the block is b
      - minimum length
      - alone, it
    * - ``rst_n``
-     - 2 ns (two ``clk`` cycles)
+     - 3 ns (three ``clk`` cycles)
      - discards the open Gram set, a command and its search, and any result not taken. It clears PERF, empties the
        ranked list (ranked count 0), and clears ``bist_done``, ``bist_fail`` and BIST_MAP. The AXI4-Lite readies
-       fall, and an accepted access to the rate table or the results is answered with SLVERR, also at the minimum
-       length, because the AXI4-Lite side sees the core reset stretched to two ``clk`` cycles. Registers in the AXI
-       domain keep their values.
+       fall, and an accepted access to the rate table or the results is answered with SLVERR, also for a shorter
+       pulse that the first stage samples once, because the AXI4-Lite side sees the core reset stretched to two
+       ``clk`` cycles. Registers in the AXI domain keep their values.
    * - ``axi_rst_n``
      - 4 ns (two ``clk_axi`` cycles)
      - returns A_REG, NOISE, MOVE_LIMIT, MCS_THR_k and STATUS.bad_opcode to their reset values, and drops any access
@@ -126,13 +126,20 @@ The SoC needs no synchronizer of its own. Each pin's route inside the block is b
        before that edge copies the values from before the reset. A running search finishes with the register copies
        that it took.
 
+``rst_n`` needs three cycles because a pulse of two may be sampled by the first stage at its last edge only. The
+second stage then falls one edge after the release, too late to close ``gram_ready`` and ``sch_cmd_ready`` at the
+first edge with the reset high, where the sounding engine and the scheduler may already offer a transfer. Three
+cycles are sampled at least twice, so every port is closed at that edge. ``axi_rst_n`` keeps two ``clk_axi`` cycles,
+because an AXI4-Lite master raises a valid only at a ``clk_axi`` edge after the reset is high, and the AXI4-Lite ports
+are closed by then.
+
 At power-up ``rst_n`` must be released at least four ``clk`` cycles before ``axi_rst_n``, so that ``clk_axi`` has a
 defined phase when the AXI domain leaves reset.
 
 Every port ready and valid is its register ANDed with the port enable of its own domain's reset synchronizer, the
 second and third stages together (``gram_ready`` and ``sch_res_valid`` with the core reset's, the AXI4-Lite readies
 and valids with the AXI reset's, and ``sch_cmd_ready`` with both). Each is low from the second edge of its domain's
-clock with the reset low, also for a reset that the first stage samples once, and rises one cycle after the logic
+clock with the reset low, also for a pulse that the first stage samples once, and rises one cycle after the logic
 behind it leaves reset. Until that second edge at power-up the readies and valids
 are unknown, and the data outputs, ``bist_done`` and ``bist_fail`` until the fourth edge, so the scheduler and the
 AXI master ignore the ports while in their own reset.

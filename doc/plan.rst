@@ -400,11 +400,16 @@ Resets
   reset, and rises one cycle after that logic leaves reset. The third stage keeps a port closed when the first
   stage samples a reset once: the second stage is then low for one cycle only, and the logic resets one cycle
   later.
-- The minimum reset length is two cycles of the domain's own clock (2 ns for ``rst_n``, 4 ns for ``axi_rst_n``).
-  The first stage then samples the reset at least once, and one synchronous reset edge clears every pipeline.
-  The AXI4-Lite side sees the core reset stretched to two ``clk`` cycles, so a core reset that the first stage
-  samples only once still lowers the AXI4-Lite readies and answers a rate-table or results access already accepted
-  with SLVERR.
+- The minimum reset length is three ``clk`` cycles for ``rst_n`` (3 ns) and two ``clk_axi`` cycles for
+  ``axi_rst_n`` (4 ns). A core reset of three cycles is sampled by the first stage at least twice, also when its
+  first edge resolves high, so the second stage is low by the last edge with the reset low and every port is
+  closed at the first edge after the release. A core reset of two cycles may be sampled at its last edge only, and
+  the second stage would then fall one edge too late to close the ports at that edge. ``axi_rst_n`` needs no third
+  cycle, because an AXI4-Lite master raises a valid only at a ``clk_axi`` edge after the reset is high, and the
+  AXI4-Lite ports are closed by then. One synchronous reset edge clears every pipeline.
+- The AXI4-Lite side sees the core reset stretched to two ``clk`` cycles, so even a core pulse shorter than the
+  minimum that the first stage samples only once lowers the AXI4-Lite readies and answers a rate-table or results
+  access already accepted with SLVERR.
 - A core reset alone discards the open Gram set, a command and its search, and any result not taken. The sounding
   engine must write the set again. It clears PERF, empties the ranked list (ranked count 0), and clears
   ``bist_done``, ``bist_fail`` and BIST_MAP. The AXI4-Lite readies fall with the core reset, and a rate-table or

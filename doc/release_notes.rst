@@ -72,9 +72,9 @@ No pending row: nothing of the sign-off or of the own checks fails. Weaknesses t
 Known faults
 ~~~~~~~~~~~~
 
-Simulations at the ports after the release found four faults in its RTL (design review rows V1 to V4). An
-integration that keeps the resets longer than the minimum and leaves a few cycles between a result and the next
-command does not meet them.
+Simulations at the ports after the release found four faults in its RTL and one in its minimum reset length
+(design review rows V1 to V5). An integration that keeps the resets longer than the minimum and leaves a few cycles
+between a result and the next command does not meet them.
 
 - At the minimum reset lengths (2 ns for ``rst_n``, 4 ns for ``axi_rst_n``), ``gram_ready``, ``sch_res_valid`` and
   the AXI4-Lite readies and valids stay high for one or two edges after the second synchronizer stage falls. A Gram
@@ -86,7 +86,12 @@ command does not meet them.
   an accepted rate-table write and answers OKAY.
 - With a reset that the first stage samples once, ``sch_cmd_ready`` and ``sch_res_valid`` reopen in the cycle in
   which the logic resets, so a command can be taken and lost, or a discarded result taken.
+- The minimum ``rst_n`` length of 2 ns is too short. A 2 ns core reset that the first stage samples at its last
+  edge only leaves ``gram_ready`` and ``sch_cmd_ready`` open at the first edge after the release, so a command taken
+  there gets no result, and a Gram word taken there lets a later search read a partial set. ``rst_n`` must be low for
+  at least 3 ns.
 
-The RTL on main repairs all four (bench runs ``reset_ports`` and ``held_next``). The repaired design is not part of
-release 1.0, and its layout and sign-off are open (README).
+The RTL on main repairs the first four (bench runs ``reset_ports`` and ``held_next``), and the specification on main
+gives 3 ns as the minimum ``rst_n`` length. The repaired design is not part of release 1.0, and its layout and
+sign-off are open (README).
 
