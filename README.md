@@ -116,7 +116,9 @@ for byte the same (``make signoff: PASS``); trial-12's run had written it first.
   whatever its offset, so offsets of 0 to 3 cycles meet the same interleaving; a write repeated with a command puts
   back the entry's own value, so only the writes without a command show that the write took effect; and the
   monitor's idle check on ``sch_cmd_ready`` allows one cycle after a response or a closing Gram set, which the
-  specification does not bound. Every run uses the default seed.
+  specification does not bound. In the offers part of ``reset_ports`` the EVALUATE of stations 0 to 7 and the
+  EVALUATE of every station have the same expected result (group 0x00FF), so a lost command shows only as a missing
+  result and a partial set only by the changed score. Every run uses the default seed.
 - Accuracy (design review S1): 2.65 dB on a pool correlated to 0.999 at G/a = 2^14 and up to 23 dB for collinear
   stations at G/a = 2^16 after repeated rejected trials; over positive definite Gram blocks at G/a = 2^16, 1.37 dB
   without correlated pairs and up to 26.3 dB with pairs correlated to 0.99 or more (``python3 model/accuracy.py``,
