@@ -339,41 +339,22 @@ source $::env(FLOW_SCRIPTS)/net_names.tcl
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1 \
   -drc_report_iter_step 5]
 
-# A pin of an untouched net can lose its access point (DRT-1231). Those nets' wires are destroyed too and the
-# router runs again. After such an error the router may not converge in the same session (trial-7: 64 iterations
-# at 1,923 violations without a change), so a second or third attempt stops early, and the routing repair stage
-# (flow/scripts/eco_route.tcl) finishes the database in a session of its own. In trial-10 (first round) the second
-# attempt went from 12,453 to 522 violations in its four passes, the last two taking 4 and 2 minutes, while the
-# routing repair's session spent 71 minutes. The first round keeps the four passes with which trial-10 was routed; a
-# later round gets eleven.
-set retry_end_iter [expr {$eco_round == 1 ? 3 : 10}]
-set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-  set attempt_args $route_args
-  if {$attempt > 1} {
-    lappend attempt_args -droute_end_iter $retry_end_iter
-  }
-  if {![catch {detailed_route {*}$attempt_args} message]} break
-  if {![string match *DRT-1231* $message] || $attempt == 3} {
+# A pin of an untouched net can lose its access point (DRT-1231) in the incremental routing, and rerouting that net
+# alone moves the error to another. After the first such error every signal wire is destroyed, and the whole block is
+# routed again along the global routing's guides, which every routed net keeps.
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message]} {
     error $message
   }
-  set file [open $log_file]
-  set text [read $file]
-  close $file
   set destroyed 0
-  foreach {-> pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} continue
-    set net [[$inst findITerm [file tail $pin]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
   }
-  puts "eco_timing: DRT-1231, $destroyed more nets rerouted"
-  if {$destroyed == 0} {
-    error $message
-  }
+  puts "eco_timing: DRT-1231, every signal wire destroyed ($destroyed nets), routed again from the guides"
+  detailed_route {*}$route_args
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/6_1_eco_antennas.log
