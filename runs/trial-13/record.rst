@@ -119,13 +119,13 @@ The misses are those that release 1.0's ECO rounds repaired on trial-8's base: s
 shift-mode hold at the AXI4-Lite inputs, and clock slew at a few leaves, which the first round splits. They stand in
 signoff/pending.
 
-Probe of the first ECO round
-----------------------------
+ECO rounds
+----------
 
-The first round's steps then ran by hand on the base (``make eco-copy``, ``make eco-shift-hold``, ``make
-eco-timing``), with the SS and FF parasitics of the whole sign-off run above copied into the round's folder in
-place of ``make eco-parasitics``, which extracts the same database with the same command. The probe was stopped in
-its detailed routing at the end of the session, so its database is not judged. From its log:
+The chain then ran as make targets on the base, one stage after the other (``make eco``, ``make eco-route``, ``make
+eco2``, ``make eco2-route``, ``make eco-vt``), at commit eed41fc for the flow.
+
+The first round's repair, from its log:
 
 .. code-block:: text
 
@@ -142,13 +142,37 @@ its detailed routing at the end of the session, so its database is not judged. F
 
 Before its edits the round reads the sign-off's setup figure exactly (-34.6 ps), and its repair ends at +22.7 ps of
 setup and +5.2 ps of hold at its estimate, where release 1.0's first round (trial-10) ended at +1.5 ps and +5.0 ps.
-The leaves over 55 ps of clock slew at SS (108.9 ps at ``imag_accumulator[72]``) are split, which addresses the
-clocks miss.
+The leaves over 55 ps of clock slew at SS (108.9 ps at ``imag_accumulator[72]``) are split.
 
-Its detailed routing stopped three minutes into the first pass with DRT-1231 (``Pin
-gen_lane\[1\].u_lane/u_energy.entry_energy\[1\]\[4\]$_SDFFCE_PN0P_/SE does not have access point``), as trial-10's
-did after 50 minutes. The round destroyed that net's wires and routed again, and the second attempt was stopped in
-its first pass about 20 minutes later, when the session ended.
+The incremental detailed routing of the 2,716 changed nets stopped with DRT-1231 (a pin without an access point) on
+a net that the round had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin gen_lane\[1\].u_lane/u_energy.entry_energy\[1\]\[4\]$_SDFFCE_PN0P_/SE does not have access point
+
+The round's retry, as in release 1.0, destroyed that net's wires and routed again, with the pass count cut to four.
+Each retry met the error again on another untouched scan net, in the second pass: ``u_mac.real_addend_q[2]/SI``
+after 25 minutes, then ``write_data[13]/SI``, and the third attempt ended the stage after 1 hour 53 minutes. The
+first pin is on an LVT scan flop that kept its master and site (read from the round's placed database), so neither
+the Vt swap nor the legalizer explains it.
+Since the error moved with every retry, the round now destroys every signal wire after the first DRT-1231 and
+routes the whole block again along the guides, which all 137,492 routed nets keep (commit eed41fc). That routing
+took 59 minutes at 12 threads, 34,040 violations after the first pass and none after the eighth, with a peak of
+47 GB. ``make eco-timing`` ran 1 hour 17 minutes in all, and ``make eco-route`` took the database as routed.
+
+The second round's extraction of that database (eco_route) gives the first round's result with the sign-off's
+parasitics:
+
+.. code-block:: text
+
+   worst slack max 17.3       (setup, the round's view with the sign-off's parasitics)
+   worst slack min -0.9       (hold)
+   eco_shift_hold: 6 register inputs under 5 ps (worst -0.95 ps at u_mac.real_accumulator[86]/SI)
+   eco_timing: 0 clock drivers over 55 ps at SS, 0 new leaf buffers
+
+Release 1.0's first round was signed off at -13.4 ps of setup at this point. The full routing of the block kept
+most of the repair: 17.3 ps of the 22.7 ps estimated.
 
 Not run
 -------
