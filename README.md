@@ -13,10 +13,11 @@ doc/design_review.rst, the notes for chip integration in doc/integration.rst, an
 doc/release_notes.rst.
 
 **The RTL on main is not signed off.** It repairs four faults at the reset ports and at accesses held by a search
-that simulations at the ports found in release 1.0 (design review V1 to V4; commits fa07cd6 and 648ebd9), and its
-layout runs as trial-13 (runs/trial-13/record.rst): the ECO rounds and the whole sign-off of the repaired design are
-open, because the chain takes longer than one working session. Release 1.0 keeps those faults
-(doc/release_notes.rst, Known faults).
+that simulations at the ports found in release 1.0 (design review V1 to V4; commits fa07cd6 and 648ebd9), and the
+specification on main raises the minimum ``rst_n`` length to 3 ns (V5). Its layout runs as trial-13
+(runs/trial-13/record.rst): the base and the first ECO round are built, and the later ECO stages, the views and the
+whole sign-off of the repaired design are open, because the chain takes longer than one working session. Release
+1.0 keeps those faults (doc/release_notes.rst, Known faults).
 
 **Release 1.0 is signed off** on the RTL of commit 98544ca: built from a clean clone with an empty build folder by the
 committed Makefile targets, stage by stage, its database (variant eco_vt) ended SIGNOFF PASS in the whole sign-off
@@ -84,11 +85,14 @@ for byte the same (``make signoff: PASS``); trial-12's run had written it first.
   minutes on this machine) and ran the whole sign-off on it: SIGNOFF FAIL, with setup -34.6 ps at SS, shift-mode
   hold -14.6 ps at FF and clock slew at 16 register pins open, as on trial-8's base before the ECO rounds, the views
   not yet written (rebuilt) and the record still release 1.0's; equivalence, the RTL match, LVS, routing, DRC in
-  its windows, electrical, crossings, IR drop and the gate-level bench pass (runs/trial-13/record.rst). A probe of
-  the first ECO round on that base repaired it to +22.7 ps of setup and +5.2 ps of hold at the round's estimate
-  and was stopped in its detailed routing. The ECO rounds (``make eco`` to ``make eco-vt``), the views and the whole sign-off on
-  eco_vt have not run on it. On this machine they took about 7 of the chain's 11 hours in the release build, which
-  is more than the rest of a session after the base. The pending list holds the base's misses.
+  its windows, electrical, crossings, IR drop and the gate-level bench pass. ``make eco`` and ``make eco-route`` then
+  built the first round: with the sign-off's parasitics it reads +17.3 ps of setup, -0.9 ps of hold and no clock
+  driver over the slew bar (runs/trial-13/record.rst). The second round, the Vt stage, the views and the whole
+  sign-off on eco_vt have not finished. The pending list holds the base's misses.
+- The ECO's incremental detailed routing met DRT-1231 (a pin without an access point) on an untouched net in every
+  incremental attempt of both rounds of trial-13, on another net each time. After the first such error the round now routes
+  the whole block again along its guides (59 minutes in the first round), so unchanged nets no longer keep the
+  sign-off's parasitics that the second round assumes; the Vt stage judges the result with the sign-off's own.
 - The ECO's skew step now queries the slack before it checks a delayed leaf in a later round (commit 6b45767), so
   that the check reads the arrivals with the new buffer. It has not run yet: it is first used in the repaired
   design's second round.
