@@ -174,6 +174,15 @@ parasitics:
 Release 1.0's first round was signed off at -13.4 ps of setup at this point. The full routing of the block kept
 most of the repair: 17.3 ps of the 22.7 ps estimated.
 
+The second round (``make eco2``) found nothing under its 15 ps setup margin, no clock driver over the slew bar and
+no leaf to delay, and added six delay buffers at the scan inputs that its shift-mode step read under 5 ps (worst
+-0.95 ps at ``u_mac.real_accumulator[86]/SI``). Its estimate ended at +17.3 ps of setup and +5.1 ps of hold, with 8
+cells new or resized and 16 nets changed. Its incremental routing met DRT-1231 at once, on another untouched scan
+net (``u_file[5][55]/SE``), so the whole block was routed again: 52 minutes, 34,179 violations after the first pass
+and none after the eighth, peak 48.9 GB (swap in use). ``make eco2`` took 1 hour 23 minutes. The full routing
+replaces the wires of every net, so the sign-off's parasitics of eco_route, with which the round timed the nets
+that it left alone, no longer hold for its result; the Vt stage reads the new ones.
+
 Not run
 -------
 
