@@ -200,8 +200,9 @@ fast corner; overflow is global routing's; area is the standard-cell area in um2
      - commit 648ebd9: the RTL that repairs release 1.0's port and held-access faults (design review V1 to V4), the
        release's flow; ``make final`` from an empty build folder on a new machine, a first base at commit fa07cd6
        superseded (runs/trial-13/record.rst)
-     - GDS of the base variant and whole sign-off run on it: SIGNOFF FAIL (slack, clocks, rebuilt, record); the ECO
-       rounds not run
+     - GDS of the base variant and whole sign-off run on it: SIGNOFF FAIL (slack, clocks, rebuilt, record); then the
+       ECO rounds up to eco_vt (+12.6 ps setup, +4.6 ps hold with the sign-off's parasitics of eco2_route, read by
+       the Vt stage), each round routed whole after DRT-1231; views and sign-off of eco_vt not run
      - -0.0346 at sign-off (SS, func and bist); -0.028 in the flow after global routing
      - -0.317 at sign-off (32 endpoints)
      - -0.0146 at FF in shift (62 endpoints, AXI4-Lite inputs); func and bist pass

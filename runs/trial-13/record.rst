@@ -11,8 +11,8 @@ the base variant:
    make final
    signoff run signoff/srp.toml -D variant=base -j 12 --out build/signoff/base-t13
 
-Threads as the Makefile pins them (8 to the clock tree, 12 for routing). The ECO rounds did not run: they take
-longer than the rest of the session.
+Threads as the Makefile pins them (8 to the clock tree, 12 for routing). The ECO rounds ran in a later session,
+below.
 
 A first base at commit fa07cd6 was superseded
 ---------------------------------------------
@@ -183,12 +183,44 @@ and none after the eighth, peak 48.9 GB (swap in use). ``make eco2`` took 1 hour
 replaces the wires of every net, so the sign-off's parasitics of eco_route, with which the round timed the nets
 that it left alone, no longer hold for its result; the Vt stage reads the new ones.
 
+``make eco2-route`` took that database as routed (8 minutes with its report and GDS). The Vt stage (``make
+eco-vt``) extracted it with the sign-off command and found nothing to change:
+
+.. code-block:: text
+
+   worst slack max 12.6       (setup, with the sign-off's parasitics of eco2_route)
+   worst slack min 4.6        (hold)
+   eco_vt: earliest clk register 256.4 ps, leaves up to 331.4 ps
+   eco_vt: 0 endpoints under 5 ps
+   eco_vt: 0 hold endpoints under 2 ps
+
+So eco_vt is eco2_route with no cell changed. These are the stage's own readings with the sign-off's parasitics;
+the sign-off itself, with its modes, 5% OCV and clock checks, has not run on eco_vt yet.
+
+.. list-table:: Setup and hold through the chain (ps)
+   :header-rows: 1
+
+   * - database
+     - setup, sign-off's parasitics
+     - hold, sign-off's parasitics
+   * - base (whole sign-off)
+     - -34.6 at SS
+     - -14.6 at FF in shift
+   * - eco_route, first round (read by the second round)
+     - +17.3
+     - -0.9, six scan inputs under 5 ps in shift
+   * - eco2_route, second round (read by the Vt stage)
+     - +12.6
+     - +4.6
+
+Stage times on this machine: ``make eco`` 1 hour 17 minutes for its repair and routing plus 9 for the report and
+GDS (the round's parasitics and shift-hold step had run in the failed first attempt and were current), ``make
+eco-route`` 9 minutes, ``make eco2`` 1 hour 23 minutes, ``make eco2-route`` 8 minutes, ``make eco-vt`` about 25.
+
 Not run
 -------
 
-- The ECO rounds as make targets (``make eco``, ``make eco-route``, ``make eco2``, ``make eco2-route``, ``make
-  eco-vt``; the probe above stopped in the first round's detailed routing), the views
-  and the whole sign-off and own checks on eco_vt. On the machine that built release 1.0 they took about 7 of the
-  chain's 11 hours.
+- The views of eco_vt (``make views-parasitics views``), the whole sign-off with ``--record`` and the own checks on
+  it (``make signoff``), and the release run: the session ended after ``make eco-vt``.
 - The own checks (scan chains, scan shift, clock report, cell mix, floorplan) on the base. The four-state check
   passed on the RTL of commit 648ebd9 (``scripts/xcheck.sh``).

@@ -15,8 +15,8 @@ doc/release_notes.rst.
 **The RTL on main is not signed off.** It repairs four faults at the reset ports and at accesses held by a search
 that simulations at the ports found in release 1.0 (design review V1 to V4; commits fa07cd6 and 648ebd9), and the
 specification on main raises the minimum ``rst_n`` length to 3 ns (V5). Its layout runs as trial-13
-(runs/trial-13/record.rst): the base and the first ECO round are built, and the later ECO stages, the views and the
-whole sign-off of the repaired design are open, because the chain takes longer than one working session. Release
+(runs/trial-13/record.rst): the base and the ECO rounds up to eco_vt are built, and the views and the whole
+sign-off of the repaired design are open, because the chain takes longer than one working session. Release
 1.0 keeps those faults (doc/release_notes.rst, Known faults).
 
 **Release 1.0 is signed off** on the RTL of commit 98544ca: built from a clean clone with an empty build folder by the
@@ -85,17 +85,18 @@ for byte the same (``make signoff: PASS``); trial-12's run had written it first.
   minutes on this machine) and ran the whole sign-off on it: SIGNOFF FAIL, with setup -34.6 ps at SS, shift-mode
   hold -14.6 ps at FF and clock slew at 16 register pins open, as on trial-8's base before the ECO rounds, the views
   not yet written (rebuilt) and the record still release 1.0's; equivalence, the RTL match, LVS, routing, DRC in
-  its windows, electrical, crossings, IR drop and the gate-level bench pass. ``make eco`` and ``make eco-route`` then
-  built the first round: with the sign-off's parasitics it reads +17.3 ps of setup, -0.9 ps of hold and no clock
-  driver over the slew bar (runs/trial-13/record.rst). The second round, the Vt stage, the views and the whole
-  sign-off on eco_vt have not finished. The pending list holds the base's misses.
+  its windows, electrical, crossings, IR drop and the gate-level bench pass. ``make eco`` to ``make eco-vt`` then
+  built the ECO rounds: the second round's database (eco2_route), which the Vt stage left unchanged, reads +12.6 ps
+  of setup and +4.6 ps of hold with the sign-off's parasitics of it, and in the Vt stage's reading its latest clk leaf
+  lies 75 ps after the earliest register (runs/trial-13/record.rst). The views, the whole sign-off and the own checks on eco_vt have not
+  run. The pending list holds the base's misses until they do.
 - The ECO's incremental detailed routing met DRT-1231 (a pin without an access point) on an untouched net in every
   incremental attempt of both rounds of trial-13, on another net each time. After the first such error the round now routes
   the whole block again along its guides (59 minutes in the first round), so unchanged nets no longer keep the
   sign-off's parasitics that the second round assumes; the Vt stage judges the result with the sign-off's own.
 - The ECO's skew step now queries the slack before it checks a delayed leaf in a later round (commit 6b45767), so
-  that the check reads the arrivals with the new buffer. It has not run yet: it is first used in the repaired
-  design's second round.
+  that the check reads the arrivals with the new buffer. Trial-13's second round delayed no leaf, so that query has
+  not run yet.
 - The release build from a clean checkout ran ``make signoff``'s chain stage by stage over three sessions (a stage
   that a session's end stopped ran again from its start), not in one command: the chain takes about 11 hours on
   the machine that built it, more than a session. ``make signoff`` with ``SIGNOFF_ARGS="--release --record"`` is
@@ -165,7 +166,9 @@ release build from a clean clone on the machine that built it (runs/release/reco
 threads (detailed routing up to 48.9 GB of memory in trial-8: the machine needs swap beside 47 GB), `make eco` 3 hours
 2 minutes, `make eco-route` 71 minutes, `make eco2` 1 hour 42 minutes, `make eco2-route` 14, `make eco-vt` 36, the
 views and the own checks 31, the release run 60 minutes on 12 jobs: about 11 hours in all. On the machine of
-trial-13, `make final` took 2 hours 8 minutes and the whole sign-off on 12 jobs 38 minutes. `make
+trial-13, `make final` took 2 hours 8 minutes, `make eco` about 1 hour 40 minutes with its extraction, `make
+eco-route` 9, `make eco2` 1 hour 23 minutes, `make eco2-route` 8, `make eco-vt` about 25, and the whole sign-off on
+12 jobs 38 minutes (on the base). `make
 signoff-bad` shows each own check failing on a damaged input, and `make views-bad` each check of the views. `make
 estimate-compare` compares the resizer's parasitic estimates with the sign-off's on the routed base database. `make
 ir-estimate` judges a power grid before routing.
