@@ -215,7 +215,9 @@ the sign-off itself, with its modes, 5% OCV and clock checks, has not run on eco
 
 Stage times on this machine: ``make eco`` 1 hour 17 minutes for its repair and routing plus 9 for the report and
 GDS (the round's parasitics and shift-hold step had run in the failed first attempt and were current), ``make
-eco-route`` 9 minutes, ``make eco2`` 1 hour 23 minutes, ``make eco2-route`` 8 minutes, ``make eco-vt`` about 25.
+eco-route`` 9 minutes, ``make eco2`` 1 hour 23 minutes, ``make eco2-route`` 8 minutes, ``make eco-vt`` 23.
+
+eco_vt.png: the routed database of the variant eco_vt, one colour a unit (flow/scripts/picture.tcl).
 
 Not run
 -------

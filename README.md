@@ -167,7 +167,7 @@ threads (detailed routing up to 48.9 GB of memory in trial-8: the machine needs 
 2 minutes, `make eco-route` 71 minutes, `make eco2` 1 hour 42 minutes, `make eco2-route` 14, `make eco-vt` 36, the
 views and the own checks 31, the release run 60 minutes on 12 jobs: about 11 hours in all. On the machine of
 trial-13, `make final` took 2 hours 8 minutes, `make eco` about 1 hour 40 minutes with its extraction, `make
-eco-route` 9, `make eco2` 1 hour 23 minutes, `make eco2-route` 8, `make eco-vt` about 25, and the whole sign-off on
+eco-route` 9, `make eco2` 1 hour 23 minutes, `make eco2-route` 8, `make eco-vt` 23, and the whole sign-off on
 12 jobs 38 minutes (on the base). `make
 signoff-bad` shows each own check failing on a damaged input, and `make views-bad` each check of the views. `make
 estimate-compare` compares the resizer's parasitic estimates with the sign-off's on the routed base database. `make
