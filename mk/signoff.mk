@@ -22,19 +22,19 @@ OWN_CHECKS = signoff-scan-chains signoff-scan-shift signoff-clock-slow signoff-c
 .PHONY: signoff signoff-scripts signoff-command $(OWN_CHECKS) signoff-bad scan-chains-bad scan-shift-bad \
 	clock-report-bad cell-mix-bad
 
-# The variant eco_vt (the second ECO round's routed database after the Vt stage, mk/eco_vt.mk) is judged. Its views
-# are written from sign-off's parasitics of it before the whole run, whose rebuilt check compares them with the
-# committed ones.
+# The variant eco_metal (the second ECO round's routed database after the Vt stage and the metal ECO, mk/eco_metal.mk)
+# is judged. Its views are written from sign-off's parasitics of it before the whole run, whose rebuilt check compares
+# them with the committed ones.
 signoff:
 	@status=0; \
-	for stage in final eco eco-route eco2 eco2-route eco-vt views-parasitics views; do \
+	for stage in final eco eco-route eco2 eco2-route eco-vt eco-metal views-parasitics views; do \
 	  if ! $(MAKE) --no-print-directory $$stage; then \
 	    echo "FAILED $$stage: the checks below judge whatever the build left"; \
 	    status=1; \
 	    break; \
 	  fi; \
 	done; \
-	$(MAKE) --no-print-directory -k signoff-command signoff-scripts FLOW_VARIANT=eco_vt || status=1; \
+	$(MAKE) --no-print-directory -k signoff-command signoff-scripts FLOW_VARIANT=eco_metal || status=1; \
 	echo "make signoff: $$(test $$status -eq 0 && echo PASS || echo FAIL)"; \
 	exit $$status
 

@@ -1,9 +1,9 @@
 # HAND-OFF VIEWS
-# make views writes the block's views from the routed database of the variant eco_vt (the second ECO round's
-# database after its routing repair and the Vt stage) and sign-off's parasitics of it
+# make views writes the block's views from the routed database of the variant eco_metal (the second ECO round's
+# database after its routing repair, the Vt stage and the metal ECO) and sign-off's parasitics of it
 # (VIEWS_PARASITICS holds {SS,FF}.spef). The small views are compared with the committed copies in views/ by the
 # sign-off's rebuilt check, and make views-update copies them there.
-VIEWS_RESULTS ?= $(WORK_HOME)/results/asap7/srp/eco_vt
+VIEWS_RESULTS ?= $(WORK_HOME)/results/asap7/srp/eco_metal
 VIEWS_PARASITICS ?= $(CURDIR)/build/views/parasitics
 VIEWS_THREADS ?= 2
 VIEWS_TOLERANCE_PS ?= 15
@@ -22,7 +22,7 @@ VIEWS_LARGE = $(VIEWS)/srp_top.gds $(VIEWS)/srp_top.v $(VIEWS)/srp_top_SS.spef $
 
 # The headers name the last commit that changed the design's sources, so that views rebuilt from the same sources
 # are equal to the committed ones. The views' own scripts are left out, or committing them would change every header.
-VIEWS_SOURCES = rtl constraints flow design.json Makefile mk/eco.mk mk/eco_route.mk mk/eco2.mk mk/eco_vt.mk ':(exclude)flow/scripts/views_*'
+VIEWS_SOURCES = rtl constraints flow design.json Makefile mk/eco.mk mk/eco_route.mk mk/eco2.mk mk/eco_vt.mk mk/eco_metal.mk ':(exclude)flow/scripts/views_*'
 
 VIEWS_COMMIT = $(shell git log -1 --format=%h -- $(VIEWS_SOURCES))$(shell git diff --quiet HEAD -- $(VIEWS_SOURCES) || echo -modified)
 views_header = srp_top $(1), written by make views (mk/views.mk)|from the routed database of variant $(notdir $(VIEWS_RESULTS)), sources of commit $(VIEWS_COMMIT)$(2)
@@ -44,8 +44,8 @@ views-parasitics:
 # The ORFS settings give the corners' Liberty files and the technology.
 $(VIEWS_OBJECTS)/vars.sh:
 	@mkdir -p $(VIEWS_OBJECTS)
-	$(ORFS) FLOW_VARIANT=eco_vt vars > /dev/null
-	cp $(WORK_HOME)/objects/asap7/srp/eco_vt/vars.sh $@
+	$(ORFS) FLOW_VARIANT=eco_metal vars > /dev/null
+	cp $(WORK_HOME)/objects/asap7/srp/eco_metal/vars.sh $@
 
 VIEWS_ENV = set -a && export FLOW_HOME=$(FLOW_HOME) && . $(VIEWS_OBJECTS)/vars.sh && set +a
 
