@@ -1,5 +1,5 @@
 # srp_top constraints of mode bist, written by make views (mk/views.mk)
-# from the routed database of variant eco_vt, sources of commit eed41fc
+# from the routed database of variant eco_metal, sources of commit 3088265
 current_design srp_top
 create_clock -name clk -period 1000.0000 [get_ports {clk}]
 set_clock_uncertainty -setup 30.0000 clk
