@@ -6,11 +6,10 @@ views below. Ports, registers and protocols are in the interface
 specification (doc/interface.rst), and clocks, resets, test and floorplan in the specification (doc/plan.rst). These
 notes cover what the SoC needs beyond them to place, clock, reset, power and test the block.
 
-Release 1.0 (doc/release_notes.rst, runs/release/record.rst) is signed off: its database, built from a clean clone by
-the Makefile, ended SIGNOFF PASS in the whole sign-off run with the release bars. That database equals run trial-12's
-(runs/trial-12/record.rst, the variant eco_vt: the same netlist and DEF, the same SPEF apart from its date line), so
-the clock, scan, power and IR figures below, named after trial-12, are the release's too, and the views are the
-release build's. Other figures come from run trial-6 (runs/trial-6/record.rst) unless another run is named.
+The design is signed off in run trial-13 (runs/trial-13/record.rst): its routed database, the variant eco_metal,
+ended SIGNOFF PASS in the whole sign-off run, and the views in views/ are written from it. The clock, scan, power and
+IR figures below, named after trial-13, are that database's. Other figures come from run trial-6
+(runs/trial-6/record.rst) unless another run is named.
 
 Placement and pins
 ------------------
@@ -25,7 +24,7 @@ M4 (west and east edges) and M5 (south edge). The supply pins are the M9 straps.
      - pins, in order from the south-west end
      - layer
    * - west
-     - ``clk`` and ``rst_n`` at 50.0 um from the south edge, then ``gram_*`` from 94.2 um up
+     - ``clk`` and ``rst_n`` at 50.0 um from the south edge, then ``gram_*`` from 121.8 um up
      - M4
    * - east
      - ``sch_*``, 100 pins
@@ -57,8 +56,8 @@ the clock to the middle of the block, where the tree starts.
 
 For clock balancing, the SoC treats the ``clk`` pin as a sink with the block's insertion delay. The Liberty models
 give it as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, without OCV and without the SoC's driver.
-With the 5% OCV derate the registers' clock arrives within these bounds (trial-12, flow/scripts/clock_report.tcl on
-the routed eco_vt database with its extracted parasitics; the spread on clk is 75.8 ps at SS and 63.4 ps at FF,
+With the 5% OCV derate the registers' clock arrives within these bounds (trial-13, flow/scripts/clock_report.tcl on
+the routed eco_metal database with its extracted parasitics; the spread on clk is 70.3 ps at SS and 57.5 ps at FF,
 against 80):
 
 .. list-table::
@@ -68,11 +67,11 @@ against 80):
      - clk, earliest / latest register
      - clk_axi, earliest / latest register
    * - SS, 0.63 V, 100 C
-     - 252.4 / 328.2 ps
-     - 294.0 / 301.8 ps
+     - 256.4 / 326.7 ps
+     - 297.9 / 308.0 ps
    * - FF
-     - 177.2 / 240.6 ps
-     - 202.1 / 210.1 ps
+     - 183.8 / 241.3 ps
+     - 205.2 / 214.2 ps
 
 The insertion to the register that the port budgets count from is written by the views' build into
 build/views/objects/constraints_MODE.facts (``reference`` lines) at SS.
@@ -184,7 +183,7 @@ parallel, with solid backgrounds of zeros and ones. ``bist_done`` rises at the e
 compare failed. Both are sticky until the next start and also read as STATUS[1] and STATUS[2]. BIST_MAP (0x0060)
 gives the failing macros of the last march: bits 0 to 7 the Gram banks, 8 to 15 the inverse macros, 16 the rate
 table and 17 the results macro. A core reset clears PERF, empties the ranked list (ranked count 0), and clears
-``bist_done``, ``bist_fail`` and BIST_MAP. A march takes 2,570 ``clk`` cycles (testbench run ``bist``, trial-12 sign-off), against
+``bist_done``, ``bist_fail`` and BIST_MAP. A march takes 2,570 ``clk`` cycles (testbench run ``bist``, trial-13 sign-off), against
 a limit of 30,000.
 
 BIST overwrites every macro. After a march the SoC writes the rate table and the Gram words of every tone group
@@ -193,8 +192,9 @@ again before the next search, and the ranked results read zero or stale data unt
 Scan
 ----
 
-The block has 16 chains, ``scan_in[i]`` to ``scan_out[i]``. They hold 14,543 scan flops, at most 909 each (trial-12),
-stitched in placement order after global placement. Every chain inverts, because SDFHx1 has only QN. The order of the
+The block has 16 chains, ``scan_in[i]`` to ``scan_out[i]``. They hold 14,546 scan flops, 909 or 910 each (trial-13),
+stitched in placement order after global placement. Every scan flop inverts, because SDFHx1 has only QN, so the
+fourteen chains of 909 flops invert and the two of 910 (chains 14 and 15) do not. The order of the
 flops in each chain is the one that ``make signoff-scan-chains`` reports from the routed database. Shift runs at
 100 MHz with ``test_mode`` and ``scan_en`` high, and the tester drives and strobes every pin on ``clk`` with 2 ns on
 each side. No scan flop has an asynchronous reset, so capture needs no reset control.
@@ -207,8 +207,8 @@ north to south. The block's grid has rails on M1 and M2, a mesh on M5 and M6, an
 
 The block's IR analysis assumed that the SoC grid above has east-west straps 50 um apart for each rail, VDD and VSS
 alternating 25 um apart, each joined to every M9 strap of its net where they cross. That gives 212 feed points on
-``VDD`` and 162 on ``VSS``, listed in the sign-off configuration ([power] sources). Static drop reached 1.39% on
-``VSS`` and 0.78% on ``VDD`` against 2%, with the block drawing 134.6 mW on the testbench's workload run (trial-12
+``VDD`` and 162 on ``VSS``, listed in the sign-off configuration ([power] sources). Static drop reached 1.28% on
+``VSS`` and 0.78% on ``VDD`` against 2%, with the block drawing 134.5 mW on the testbench's workload run (trial-13
 sign-off, ir and power). The analysis takes the straps at the offsets in the sign-off configuration, which leave no
 part of the block more than 42 um from a feed row of each rail. The SoC's own drop adds to the block's, so the 2% is shared between the
 levels.
@@ -307,9 +307,9 @@ What the models leave out:
   reference register inside it, whose clock path shares the trunk with the registers behind the port, and for the
   AXI4-Lite ports the divider's gate and the clk_axi tree too; the block's timing takes the early and late spread of
   that common part back. A model has no such register, and at the SoC the master's register shares no clock path
-  inside the block, so the model reads those ports up to the credit more pessimistic than the block. On trial-12's
-  views (make views-wrapper) the credit is 12.9 ps at the AXI4-Lite ports (hold at
-  ``s_axi_arvalid``: 141.0 ps in the block, 128.1 ps without the credit, 125.8 ps through the model), and 0 ps at
+  inside the block, so the model reads those ports up to the credit more pessimistic than the block. On trial-13's
+  views (make views-wrapper) the credit is up to 12.9 ps at the AXI4-Lite ports (hold at
+  ``s_axi_arvalid``: 137.2 ps in the block, 124.3 ps without the credit, 123.5 ps through the model), and 0 ps at
   the ports on clk that the check compares.
 
 Checks of the views
@@ -332,12 +332,12 @@ Checks of the views
 Open items
 ----------
 
-- The release database was built from a clean clone stage by stage over three sessions, since the whole chain takes
-  about 11 hours; each stage equals the trial that first built it (runs/release/record.rst).
-- Trial-12's views, and the release build's, which equal them, pass ``make views-check``: in the wrapper check, 519
-  port slacks compared in func and in bist, the largest difference -12.9 ps (setup at ``scan_out[1]``), and with
-  derates the worst setup 53.8 ps and the worst hold 45.3 ps. Before the comparison allowed for the CRPR credit, hold
-  at ``s_axi_arvalid`` and ``s_axi_rready`` read 15.2 and 15.5 ps below the block's own (125.8 against 141.0 ps, 82.8
-  against 98.3 ps), over the tolerance; the block's slack without the credit is 128.1 and 85.4 ps. On trial-5's views,
+- Trial-13's database was built stage by stage on one machine's build folder, not from a clean clone
+  (runs/trial-13/record.rst).
+- Trial-13's views pass ``make views-check``: in the wrapper check, 519 port slacks compared in func and in bist, the
+  largest difference -12.4 ps (setup at ``scan_out[0]``), and with derates the worst setup 45.6 ps and the worst
+  hold 48.1 ps. Without the allowance for the CRPR credit, hold at ``s_axi_rready`` would read 15.2 ps below the
+  block's own (90.2 against 105.3 ps), over the tolerance; the block's slack without the credit is 92.4 ps. On
+  trial-5's views,
   setup at six scan inputs read 15 to 38 ps better through the model, most likely the slew of the port driver at the
   first gate that the scalar arcs leave out.

@@ -198,14 +198,17 @@ fast corner; overflow is global routing's; area is the standard-cell area in um2
      - 18,100, utilization 51.7%
    * - trial-13
      - commit 648ebd9: the RTL that repairs release 1.0's port and held-access faults (design review V1 to V4), the
-       release's flow; ``make final`` from an empty build folder on a new machine, a first base at commit fa07cd6
-       superseded (runs/trial-13/record.rst)
-     - GDS of the base variant and whole sign-off run on it: SIGNOFF FAIL (slack, clocks, rebuilt, record); then the
-       ECO rounds up to eco_vt (+12.6 ps setup, +4.6 ps hold with the sign-off's parasitics of eco2_route, read by
-       the Vt stage), each round routed whole after DRT-1231; views and sign-off of eco_vt not run
-     - -0.0346 at sign-off (SS, func and bist); -0.028 in the flow after global routing
-     - -0.317 at sign-off (32 endpoints)
-     - -0.0146 at FF in shift (62 endpoints, AXI4-Lite inputs); func and bist pass
+       release's flow; ``make final`` from an empty build folder on a new machine, then ``make eco`` to ``make
+       eco-metal`` stage by stage on the same build folder; a first base at commit fa07cd6 superseded
+       (runs/trial-13/record.rst)
+     - base: whole sign-off SIGNOFF FAIL (slack, clocks, rebuilt, record); ECO rounds up to eco_vt, each routed
+       whole after DRT-1231; eco_vt: SIGNOFF FAIL on one routing marker (and the pending rows of checks that
+       passed); metal ECO eco_metal: GDS, views and whole sign-off with ``--record``: **SIGNOFF PASS**, 29 passed; own checks 7
+       of 7
+     - +0.0126 at sign-off on eco_vt and eco_metal (SS, func and bist); base -0.0346
+     - 0 on eco_vt and eco_metal; base -0.317 (32 endpoints)
+     - +0.0037 at SS in shift, +0.0046 at FF on eco_vt and eco_metal; base -0.0146 at FF in shift
      - 0 at global routing (usage 26.33%)
-     - 0 after detailed routing; signoff drc finds no marker in its windows, routing passes
-     - 18,109 (sign-off's cell area)
+     - eco_vt: one routing marker at the sign-off (M4 spacing to a VDD via stack), 0 in the router's last pass;
+       eco_metal: routing passes (0 violations); signoff drc finds no marker in its windows
+     - 18,135 (sign-off's cell area), utilization 51.8%

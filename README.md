@@ -6,27 +6,25 @@ of every member on 32 tone groups from the Gram matrix of the pool, maps it to c
 returns the group with its MCS fields and a score. One instance is built flat in ASAP7 at 1.0 GHz, with memory BIST
 over its 18 SRAMs and scan.
 
-![routed layout of the release 1.0 database (variant eco_vt), cells coloured by unit](runs/release/final.png)
+![routed layout of the signed-off database (trial-13, variant eco_metal), cells coloured by unit](runs/trial-13/eco_vt.png)
 
 The specification is in doc/plan.rst, the ports and registers in doc/interface.rst, the review of the plan in
 doc/design_review.rst, the notes for chip integration in doc/integration.rst, and the release in
 doc/release_notes.rst.
 
-**The RTL on main is not signed off.** It repairs four faults at the reset ports and at accesses held by a search
-that simulations at the ports found in release 1.0 (design review V1 to V4; commits fa07cd6 and 648ebd9), and the
-specification on main raises the minimum ``rst_n`` length to 3 ns (V5). Its layout runs as trial-13
-(runs/trial-13/record.rst): the base and the ECO rounds up to eco_vt are built, and the views and the whole
-sign-off of the repaired design are open, because the chain takes longer than one working session. Release
-1.0 keeps those faults (doc/release_notes.rst, Known faults).
+**The design on main is signed off** (run trial-13, runs/trial-13/record.rst). Its RTL repairs the four faults at
+the reset ports and at accesses held by a search that release 1.0 has (design review V1 to V4; commits fa07cd6 and
+648ebd9), and the specification gives 3 ns as the minimum ``rst_n`` length (V5). Its database, the variant
+eco_metal (the base, two ECO rounds, the Vt stage and one metal ECO, each a make target), ended SIGNOFF PASS in the
+whole sign-off run of ``make signoff SIGNOFF_ARGS=--record`` (29 checks passed; frozen, antenna, levels, faults and
+record not applicable), with setup +12.6 ps at SS and hold +3.7 ps in shift at SS, and the own checks pass 7 of 7.
+The views in views/ are that database's. Every stage rebuilds from committed files; the stages ran one after the
+other on one machine's build folder over two sessions, and not from a clean clone.
 
-**Release 1.0 is signed off** on the RTL of commit 98544ca: built from a clean clone with an empty build folder by the
-committed Makefile targets, stage by stage, its database (variant eco_vt) ended SIGNOFF PASS in the whole sign-off
-run with the release bars (``signoff run signoff/srp.toml --release``; 30 checks passed; frozen, antenna, levels and
-faults not applicable), with setup +7.2 ps at SS and hold +2.1 ps at FF, and the own checks pass 7 of 7
-(runs/release/record.rst). Every database of the release build equals the one that trials 8 to 12 built in steps (the
-same final netlist and the same SPEF apart from its date line at every stage), so the release run judged the database
-that trial-12 signed off. The picture shows the routed database of eco_vt, one colour a unit: lane 0, lane 1, the
-reciprocal unit, the rate unit, the sequencer and BIST.
+Release 1.0 (commit 98544ca, runs/release/record.rst) is the earlier signed-off design, on the RTL before the
+repairs; doc/release_notes.rst lists its faults. The picture shows the routed database of eco_metal, one colour a
+unit: lane 0, lane 1, the reciprocal unit, the rate unit, the sequencer and BIST (flow/scripts/picture.tcl draws
+eco_metal and eco_vt byte for byte alike, since the metal ECO removes one via stack).
 
 ## RTL freeze
 
@@ -47,49 +45,47 @@ test, written in its commit and in the run record. Since the freeze:
 
 ## Targets and measured results
 
-The table gives release 1.0, on the RTL before the repairs above. All figures come from the release run: the whole sign-off with the release bars on the release build's variant eco_vt
-(``make signoff-command SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release`` in a clean clone of commit 98544ca, whose build
-inputs are those of commit d8519bd), and from the own checks on the same database (``make signoff-scripts``, within
-``make signoff``), unless a row names another run. The release run compared its figures with runs/signoff.csv (the
-record check: 18 of 18 equal), which ``make signoff SIGNOFF_ARGS=--record`` in the same clone then wrote again, byte
-for byte the same (``make signoff: PASS``); trial-12's run had written it first.
+All figures come from trial-13's whole sign-off run on the variant eco_metal (``make -j6 signoff SIGNOFF_JOBS=12
+SIGNOFF_ARGS=--record`` on commit 592bbda, which wrote runs/signoff.csv) and from the own checks that the same command
+ran on that database (``make signoff-scripts``), unless a row names another run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| bench on RTL | pass | pass (13 of 13 items) | release sign-off |
-| coverage of lines / branches | 90% / 90% | 99.6% / 99.1% (2,370 of 2,379 lines, 932 of 940 branches), seven written exclusions | release sign-off |
-| mutants caught, all / control | 85% / 70% | 96.7% / 75.0% (29 of 30, 15 of 20), 6 survivors listed below | release sign-off |
-| move on an eight-station group | 1,600 cycles at four lanes, 3,200 at two | 2,441 cycles at two lanes (1,220.5 scaled) | release sign-off (goals) |
-| BIST march over 18 macros | 30,000 cycles | 2,570 cycles; a stuck bit caught in each macro on the final netlist | release sign-off (bench, gatesim) |
-| cells | limit 150,000 synthesized | 137,429 in synthesis | release sign-off (size) |
-| die area | at most 54,700 um2 | 54,699 um2 (core 290.142 x 181.44 um, fixed) | release sign-off (goals) |
-| Vt mix | SLVT at most 25% | 13.9% of 135,889 standard cells | release, scripts/cell_mix.py |
-| utilization | 52% at the start | 51.7% routed | release, scripts/cell_mix.py |
-| scan | 16 chains of at most 1,000 flops | 16 chains, 14,543 scan flops, at most 909 a chain, every one on a chain | release, scripts/scan_chains.py |
-| scan shift through every chain | pass | SCAN PASS on 6_final.v | release, scripts/scan_shift.sh |
-| clock insertion with 5% OCV, clk / clk_axi | 350 ps / 420 ps | 328.2 / 301.8 ps at SS, 240.6 / 210.1 ps at FF (extracted) | release, flow/scripts/clock_report.tcl |
-| clock skew | 80 ps | 75.8 ps on clk at SS, 63.4 ps at FF; clk_axi 7.8 ps | release, flow/scripts/clock_report.tcl |
-| clock slew at the registers | 60 ps | pass | release sign-off (clocks) |
-| setup and hold, all modes, SS, TT and FF | no negative slack | setup +7.2 ps at SS (func and bist), hold +2.1 ps at FF (func, bist and shift) | release sign-off (slack) |
-| slew, capacitance, port buffers | Liberty's limits, a buffer on every port | pass | release sign-off (electrical) |
-| IR drop | 2% a rail | 1.39% VSS, 0.78% VDD at 134.6 mW | release sign-off (ir, power) |
-| routing, LVS | clean | pass (routing 6 of 6, LVS 7 of 7) | release sign-off |
-| DRC | clean | no marker in the deck's windows (114 of 570) | release sign-off (drc) |
-| RTL match and equivalence of the final netlist | proved | both pass | release sign-off (rtl, equiv) |
-| gate-level bench | pass | 20 of 20 | release sign-off (gatesim) |
-| hand-off views | rebuilt equal to committed; own checks pass | rebuilt passes (9 of 9); views-ports and views-wrapper pass (largest difference -12.9 ps against 15, with the block's CRPR credit of 12.9 ps at the AXI4-Lite ports allowed for) | release sign-off; release views, make views-check |
+| bench on RTL | pass | pass (15 of 15 items) | trial-13 sign-off |
+| coverage of lines / branches | 90% / 90% | 99.6% / 99.2% (2,379 of 2,388 lines, 934 of 942 branches), seven written exclusions | trial-13 sign-off |
+| mutants caught, all / control | 85% / 70% | 96.7% / 75.0% (29 of 30, 15 of 20), 6 survivors listed below | trial-13 sign-off |
+| move on an eight-station group | 1,600 cycles at four lanes, 3,200 at two | 2,441 cycles at two lanes (1,220.5 scaled) | trial-13 sign-off (goals) |
+| BIST march over 18 macros | 30,000 cycles | 2,570 cycles; a stuck bit caught in each macro on the final netlist | trial-13 sign-off (bench, gatesim) |
+| cells | limit 150,000 synthesized | 137,688 in synthesis (124,755 without buffers and ties, as the size check counts) | trial-13 sign-off (size) |
+| die area | at most 54,700 um2 | 54,699 um2 (core 290.142 x 181.44 um, fixed) | trial-13 sign-off (goals) |
+| Vt mix | SLVT at most 25% | 13.5% of 136,257 standard cells | trial-13, scripts/cell_mix.py |
+| utilization | 52% at the start | 51.8% routed | trial-13, scripts/cell_mix.py |
+| scan | 16 chains of at most 1,000 flops | 16 chains, 14,546 scan flops, at most 910 a chain, every one on a chain | trial-13, scripts/scan_chains.py |
+| scan shift through every chain | pass | SCAN PASS on 6_final.v | trial-13, scripts/scan_shift.sh |
+| clock insertion with 5% OCV, clk / clk_axi | 350 ps / 420 ps | 326.7 / 308.0 ps at SS, 241.3 / 214.2 ps at FF (extracted) | trial-13, flow/scripts/clock_report.tcl |
+| clock skew | 80 ps | 70.3 ps on clk at SS, 57.5 ps at FF; clk_axi 10.0 ps | trial-13, flow/scripts/clock_report.tcl |
+| clock slew at the registers | 60 ps | 41.1 ps at most (TT) | trial-13 sign-off (clocks) |
+| setup and hold, all modes, SS, TT and FF | no negative slack | setup +12.6 ps at SS (func and bist), hold +3.7 ps at SS in shift and +4.6 ps at FF | trial-13 sign-off (slack) |
+| slew, capacitance, port buffers | Liberty's limits, a buffer on every port | pass | trial-13 sign-off (electrical) |
+| IR drop | 2% a rail | 1.28% VSS, 0.78% VDD at 134.5 mW | trial-13 sign-off (ir, power) |
+| routing, LVS | clean | pass (routing 6 of 6, LVS 7 of 7) | trial-13 sign-off |
+| DRC | clean | no marker in the deck's windows (114 of 570) | trial-13 sign-off (drc) |
+| RTL match and equivalence of the final netlist | proved | both pass | trial-13 sign-off (rtl, equiv) |
+| gate-level bench | pass | 24 of 24 | trial-13 sign-off (gatesim) |
+| hand-off views | rebuilt equal to committed; own checks pass | rebuilt passes (9 of 9); views-ports and views-wrapper pass (largest difference -12.4 ps against 15, with the block's CRPR credit of up to 12.9 ps at the AXI4-Lite ports allowed for) | trial-13 sign-off; make views-check |
 
 ## Open items
 
-- **The repaired RTL is not signed off.** Trial-13 built its routed base database with ``make final`` (2 hours 8
-  minutes on this machine) and ran the whole sign-off on it: SIGNOFF FAIL, with setup -34.6 ps at SS, shift-mode
-  hold -14.6 ps at FF and clock slew at 16 register pins open, as on trial-8's base before the ECO rounds, the views
-  not yet written (rebuilt) and the record still release 1.0's; equivalence, the RTL match, LVS, routing, DRC in
-  its windows, electrical, crossings, IR drop and the gate-level bench pass. ``make eco`` to ``make eco-vt`` then
-  built the ECO rounds: the second round's database (eco2_route), which the Vt stage left unchanged, reads +12.6 ps
-  of setup and +4.6 ps of hold with the sign-off's parasitics of it, and in the Vt stage's reading its latest clk leaf
-  lies 75 ps after the earliest register (runs/trial-13/record.rst). The views, the whole sign-off and the own checks on eco_vt have not
-  run. The pending list holds the base's misses until they do.
+- **Trial-13 was built stage by stage on one machine, not from a clean clone.** ``make final`` ran from an empty
+  build folder, and ``make eco`` to ``make eco-metal`` followed on the same folder over two sessions; every stage
+  rebuilds from committed files, but the whole chain has not run again from a clean checkout, nor as one ``make
+  signoff`` command (it takes about 6 hours on this machine). The release run with the release bars
+  (``make signoff-command SIGNOFF_ARGS=--release``) on eco_metal is recorded in runs/trial-13/record.rst if it ran.
+- The router's last pass on eco2 reported no violation, but the sign-off's routing check found one marker on eco_vt:
+  a patch at the M4 line end of ``gen_lane[0].u_lane/_39150_`` 18 nm from the off-track M4 enclosure of a VDD via
+  stack. The metal ECO (``make eco-metal``, flow/scripts/eco_metal.tcl) removes that one stack, checked by the
+  router's checker around it; ``make eco-metal-bad`` shows that check failing without the cut. The cut names its
+  shapes, so a rebuilt chain that routed differently stops there instead of cutting something else.
 - The ECO's incremental detailed routing met DRT-1231 (a pin without an access point) on an untouched net in every
   incremental attempt of both rounds of trial-13, on another net each time. After the first such error the round now routes
   the whole block again along its guides (59 minutes in the first round), so unchanged nets no longer keep the
@@ -97,19 +93,15 @@ for byte the same (``make signoff: PASS``); trial-12's run had written it first.
 - The ECO's skew step now queries the slack before it checks a delayed leaf in a later round (commit 6b45767), so
   that the check reads the arrivals with the new buffer. Trial-13's second round delayed no leaf, so that query has
   not run yet.
-- The release build from a clean checkout ran ``make signoff``'s chain stage by stage over three sessions (a stage
-  that a session's end stopped ran again from its start), not in one command: the chain takes about 11 hours on
-  the machine that built it, more than a session. ``make signoff`` with ``SIGNOFF_ARGS="--release --record"`` is
-  refused by the sign-off command (a release compares its figures with the record, which a run of its own writes), so
-  the release run is ``make signoff-command SIGNOFF_ARGS=--release`` after the build; ``make signoff
-  SIGNOFF_ARGS=--record`` on the built stages then ended ``make signoff: PASS`` (runs/release/record.rst).
+- ``make signoff`` with ``SIGNOFF_ARGS="--release --record"`` is refused by the sign-off command (a release compares
+  its figures with the record, which a run of its own writes), so a release run is ``make signoff-command
+  SIGNOFF_ARGS=--release`` after ``make signoff SIGNOFF_ARGS=--record``.
 - A second-round repair times what it touches with the placement estimate, which read pin swaps as 8 to 11 ps of
   gain; the Vt stage closed the last picoseconds with the sign-off's parasitics instead (design review U7).
 - The two-port SRAM draws 5.51 mW in its own view, 1.01 mW above the 4.5 mW at which the specification states the IR
   drop target. The IR analysis counts the view's figure (the locked limits give it no adder), so it is 1.01 mW more
   pessimistic there than the target asks, and meets 2% with it; the power figure includes it.
-- Six mutants survive the bench on the repaired RTL (sign-off mutants check of commit 0e6b683: 96.7% of all, 75.0%
-  of control). Each passes every run, and reading the RTL shows why none changes a result. Mutant 101 (a lane
+- Six mutants survive the bench on the repaired RTL (trial-13 sign-off: 96.7% of all, 75.0% of control). Each passes every run, and reading the RTL shows why none changes a result. Mutant 101 (a lane
   issuing while a prefetch is one stage old) delays some moves by 4 to 12 cycles in the corners run, and the
   specification fixes no move's cycle count. Mutant 21 leaves a row energy exact but one step less normalized, and
   the SINR engine uses it only in exact products. Mutant 93 reloads a lane's member list in every cycle but the
@@ -155,23 +147,26 @@ with the sign-off command (`--only parasitics`) and repairs it in the first ECO 
 lets the router finish that database in sessions of its own (`make eco-route`, the variant eco_route), repairs the
 result again in a second round with the sign-off's parasitics of it (`make eco2` and `make eco2-route`, mk/eco2.mk,
 the variants eco2 and eco2_route), changes Vt flavours only, judged with the sign-off's parasitics of that
-database (`make eco-vt`, mk/eco_vt.mk, the variant eco_vt), writes the views of eco_vt (`make views-parasitics
-views`), and then runs `signoff run signoff/srp.toml` with every check in every mode on eco_vt (`SIGNOFF_JOBS`
-threads, `SIGNOFF_ARGS=--record` to write runs/signoff.csv), and the project's own checks (`make signoff-scripts`):
-the scan chain trace and the scan shift simulation through every chain on the final netlist, insertion delay and
-skew at SS and FF with the SDC's OCV derates, the Vt mix and utilization, the floorplan check and the four-state
-simulation. A release is judged after that by a run of its own, `make signoff-command SIGNOFF_ARGS=--release`, which
-compares its figures with runs/signoff.csv: the command refuses `--release` and `--record` in one run. Times of the
-release build from a clean clone on the machine that built it (runs/release/record.rst): `make final` 3 hours 37 minutes on 8 to 12
-threads (detailed routing up to 48.9 GB of memory in trial-8: the machine needs swap beside 47 GB), `make eco` 3 hours
-2 minutes, `make eco-route` 71 minutes, `make eco2` 1 hour 42 minutes, `make eco2-route` 14, `make eco-vt` 36, the
-views and the own checks 31, the release run 60 minutes on 12 jobs: about 11 hours in all. On the machine of
-trial-13, `make final` took 2 hours 8 minutes, `make eco` about 1 hour 40 minutes with its extraction, `make
-eco-route` 9, `make eco2` 1 hour 23 minutes, `make eco2-route` 8, `make eco-vt` 23, and the whole sign-off on
-12 jobs 38 minutes (on the base). `make
-signoff-bad` shows each own check failing on a damaged input, and `make views-bad` each check of the views. `make
-estimate-compare` compares the resizer's parasitic estimates with the sign-off's on the routed base database. `make
-ir-estimate` judges a power grid before routing.
+database (`make eco-vt`, mk/eco_vt.mk, the variant eco_vt), removes the one VDD via stack that the sign-off's
+routing check found too close to a signal's line end (`make eco-metal`, mk/eco_metal.mk, the variant eco_metal),
+writes the views of eco_metal (`make views-parasitics views`), and then runs `signoff run signoff/srp.toml` with
+every check in every mode on eco_metal (`SIGNOFF_JOBS` threads, `SIGNOFF_ARGS=--record` to write runs/signoff.csv),
+and the project's own checks (`make signoff-scripts`): the scan chain trace and the scan shift simulation through
+every chain on the final netlist, insertion delay and skew at SS and FF with the SDC's OCV derates, the Vt mix and
+utilization, the floorplan check and the four-state simulation. A release is judged after that by a run of its own,
+`make signoff-command SIGNOFF_ARGS=--release`, which compares its figures with runs/signoff.csv: the command refuses
+`--release` and `--record` in one run. Every ECO script in flow/scripts (eco_shift_hold, eco_timing, eco_skew,
+eco_route, eco_vt, eco_metal) belongs to this chain (eco_route.tcl runs only when a round ends with routing
+violations); none is left over from an earlier layout.
+
+Stage times of trial-13 on the machine that built it (runs/trial-13/record.rst), 8 to 12 threads: `make final` 2
+hours 8 minutes (detailed routing up to 47.8 GB of memory, and up to 48.9 GB in the ECO rounds' full routing: the
+machine needs swap beside 47 GB), `make eco` about 1 hour 40 minutes with its extraction, `make eco-route` 9, `make
+eco2` 1 hour 23 minutes, `make eco2-route` 8, `make eco-vt` 23, `make eco-metal` 10, the views 17, and the whole
+sign-off with the own checks on 12 jobs about 80 minutes: about 6 hours and a half in all. `make signoff-bad` shows
+each own check failing on a damaged input, `make eco-metal-bad` the metal ECO's check, and `make views-bad` each
+check of the views. `make estimate-compare` compares the resizer's parasitic estimates with the sign-off's on the
+routed base database. `make ir-estimate` judges a power grid before routing.
 
 ## Layout of the repository
 
