@@ -7,7 +7,8 @@ specification (doc/interface.rst), and clocks, resets, test and floorplan in the
 notes cover what the SoC needs beyond them to place, clock, reset, power and test the block.
 
 The design is signed off in run trial-13 (runs/trial-13/record.rst): its routed database, the variant eco_metal,
-ended SIGNOFF PASS in the whole sign-off run, and the views in views/ are written from it. The clock, scan, power and
+ended SIGNOFF PASS in the whole sign-off run and in the release run (release 1.1, doc/release_notes.rst), and the
+views in views/ are written from it. The clock, scan, power and
 IR figures below, named after trial-13, are that database's. Other figures come from run trial-6
 (runs/trial-6/record.rst) unless another run is named.
 

@@ -204,7 +204,7 @@ fast corner; overflow is global routing's; area is the standard-cell area in um2
      - base: whole sign-off SIGNOFF FAIL (slack, clocks, rebuilt, record); ECO rounds up to eco_vt, each routed
        whole after DRT-1231; eco_vt: SIGNOFF FAIL on one routing marker (and the pending rows of checks that
        passed); metal ECO eco_metal: GDS, views and whole sign-off with ``--record``: **SIGNOFF PASS**, 29 passed; own checks 7
-       of 7
+       of 7; release run with the release bars **SIGNOFF PASS**, 30 passed (release 1.1)
      - +0.0126 at sign-off on eco_vt and eco_metal (SS, func and bist); base -0.0346
      - 0 on eco_vt and eco_metal; base -0.317 (32 endpoints)
      - +0.0037 at SS in shift, +0.0046 at FF on eco_vt and eco_metal; base -0.0146 at FF in shift

@@ -1,5 +1,5 @@
-Trial 13: the repaired RTL's base database and its whole sign-off
-=================================================================
+Trial 13: the repaired RTL from its base database to sign-off
+=============================================================
 
 Trial-13 is the first layout of the RTL that repairs release 1.0's faults at the reset ports and at accesses held by
 a search (design review V1 to V4). It ran ``make final`` from an empty build folder on a new machine, at commit
@@ -219,10 +219,176 @@ eco-route`` 9 minutes, ``make eco2`` 1 hour 23 minutes, ``make eco2-route`` 8 mi
 
 eco_vt.png: the routed database of the variant eco_vt, one colour a unit (flow/scripts/picture.tcl).
 
+Views and sign-off of eco_vt
+----------------------------
+
+In the next session ``make views-parasitics views`` wrote the views of eco_vt (12 minutes, most of it the sign-off's
+extraction), ``make views-update`` copied them into views/, and ``make views-check`` passed on them (views-ports 75
+of 75, views-wrapper 3 of 3, largest difference -12.4 ps at ``scan_out[0]``). Within the eco_vt abstract, the pins
+keep their edges but take another order along them than release 1.0's (the pin placer ran on the new netlist at the
+base's floorplan). Then ``make -j6 signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` found every flow stage up to date,
+ran the views' parasitics again, and ran the whole sign-off and the own checks on eco_vt (11:37 to 13:00):
+
+.. code-block:: text
+
+   SIGNOFF FAIL srp (not signed off): 25 passed; failed: routing, slack, clocks, rebuilt, record;
+   not applicable: frozen, antenna, levels, faults
+   FAIL  routing      5 of 7 items passed, 4242 s
+         fail rules/Lef58EolKeepOut/M4: 1 in .../routing/violations.txt: VDD and gen_lane[0].u_lane/_39150_ at 62.255 137.991 um
+         fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: VDD and gen_lane[0].u_lane/_39150_ at 62.255 137.991 um
+   FAIL  slack        54 of 55 items passed, 2579 s
+         fail pending/*: nothing fails under the pending row srp:slack: remove the row
+   FAIL  clocks       21 of 22 items passed, 3153 s
+         fail pending/*: nothing fails under the pending row srp:clocks: remove the row
+   FAIL  rebuilt      9 of 10 items passed, 1 s
+         fail pending/*: nothing fails under the pending row srp:rebuilt: remove the row
+   FAIL  record       0 of 1 items passed, 0 s
+         fail pending/*: nothing fails under the pending row srp:record: remove the row
+   signoff-scripts: 7 passed, 0 failed
+   make signoff: FAIL
+
+Slack, clocks, the views and the record pass; they failed only on their pending rows, which were then removed.
+Setup +12.6 ps at SS (func and bist, ``u_mac.real_product_q[3]`` to ``u_mac.real_accumulator[99]`` in lane 0),
+hold +3.7 ps at SS in shift (``scan_en`` to ``u_regs/thr[5][6]/SE``) and +4.6 ps at FF; the clock slew 41.1 ps at
+the registers (60); IR drop 0.777% on VDD and 1.282% on VSS at 134.46 mW.
+
+The one real miss is routing. The router's last pass had ended with no violation, but the sign-off's checker finds
+one marker, in all three of its tilings: a patch that the router put at the M4 line end of
+``gen_lane[0].u_lane/_39150_`` (track y = 138.012 um, reaching left to x = 62.255 um) runs 18 nm beside the M4
+enclosure of a VDD via stack (62.040 to 62.256 by 137.958 to 137.982 um), where M4 needs 24 nm. The stack joins the
+VDD M5 stripe at x = 62.04 um to the rail at y = 137.97 um, and its M4 enclosure lies between two M4 tracks.
+
+Metal ECO
+---------
+
+Scratch sessions on a copy of eco_vt, each checked with the router's checker (``drt::check_drc``) in a window of 14
+by 8 um around the marker, read the cause: without the patch, the line end at x = 62.305 um (the enclosure of its
+M3-M4 via at 62.325) breaks the corner spacing (40 nm) to the line end of ``net20574`` one track up (62.273 um), and
+any line end between 62.257 and 62.305 um breaks spacing or corner spacing to either that line end or the VDD
+enclosure. Extending ``net20574`` to the right met ``net20034`` on its track (from 62.341 um); moving the M3-M4 via
+of ``_39150_`` one to three M3 tracks right met ``net19957``, ``_38984_`` and ``_39188_``; moving the via of
+``net20574`` left met ``net19957`` on M2. Removing the VDD stack under the M5 stripe at that rail (its M2-M3, M3-M4
+and M4-M5 vias and the M3 fill between them) left the window with no marker and the signal wiring as routed.
+
+That is the stage ``make eco-metal`` (mk/eco_metal.mk, flow/scripts/eco_metal.tcl, commit 3088265): it copies
+eco_vt into the variant eco_metal, removes the four shapes of that stack after checking that the box holds exactly
+them, runs the router's checker in the window (0 markers, or the stage stops), and writes the final report and GDS
+(10 minutes in all). ``make eco-metal-bad`` runs the same check without the cut and sees it fail on the two markers.
+The rail keeps its stacks at the other VDD stripes and the stripe its stacks on the other rails; the flow's own
+report reads VDD in one piece. No cell and no signal wire changed, so the sign-off, the views and ``make signoff``
+judge eco_metal from here on.
+
+Sign-off of eco_metal
+---------------------
+
+``make views-parasitics views`` wrote the views of eco_metal (15 minutes); they equal eco_vt's but for the header's
+variant and source commit, ``make views-update`` copied them, and ``make views-check`` passed (views-ports 75 of 75,
+views-wrapper 3 of 3, largest difference -12.4 ps at ``scan_out[0]``, with derates the worst setup 45.55 ps and the
+worst hold 48.07 ps). Then ``make -j6 signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` on commit 592bbda found every
+flow stage up to date, eco-metal included, ran the views' parasitics again, and ran the whole sign-off and the own
+checks (13:40 to 14:57):
+
+.. code-block:: text
+
+   PASS  lock 2/2, rebuilt 9/9, size 2/2, design 14/14, placement 4/4, structure 7/7, grid 7/7, equiv 6/6,
+         crossings 8/8, bench 15/15, rtl 6/6, lvs 7/7, coverage 10/10, macros 15/15, gatesim 24/24, drc 3/3,
+         mutants 2/2, exceptions 3/3, constrained 26/26, clocks 21/21, sdc 29/29, power 3/3, ir 2/2,
+         routing 6/6, goals 5/5, corners 14/14, parasitics 3/3, slack 54/54, electrical 19/19
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS srp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   signoff-scripts: 7 passed, 0 failed
+   make signoff: PASS
+
+The runs/signoff.csv that it wrote equals the one that the run on eco_vt had written: the cut changes no figure
+that the record holds. Worst slack per mode and corner, from the run's slack items (ns; setup is the lower of
+register and output setup):
+
+.. code-block:: text
+
+   func  SS setup 0.0126 hold 0.0200   FF setup 0.1133 hold 0.0046   TT setup 0.0917 hold 0.0100
+   bist  SS setup 0.0126 hold 0.0200   FF setup 0.1133 hold 0.0046   TT setup 0.0917 hold 0.0100
+   shift SS setup 0.9173 hold 0.0037   FF setup 0.9587 hold 0.0046   TT setup 0.9444 hold 0.0050
+
+The worst setup path runs from lane 0's ``u_mac.real_product_q[3]`` to ``u_mac.real_accumulator[99]`` at SS; the
+worst hold path is ``scan_en`` to ``u_regs/thr[5][6]/SE`` in shift at SS, and at FF the scan path from lane 0's
+``u_mac.real_addend_q[29]`` to ``u_mac.real_accumulator[41]/SI``. Clock slew at the registers 41.1 ps at most (60),
+port skew 17.2 ps on clk at SS (50). IR drop 0.777% on VDD and 1.282% on VSS (limit 2%) at 134.46 mW. Mutants 96.7%
+/ 75.0% (29 of 30, 15 of 20 in control logic) with the six known survivors, coverage 99.62% of lines and 99.15% of
+branches. The gate-level bench (24 items, every bench run on the synthesized and the final netlist, ``reset_ports``
+and ``held_next`` included) passed, as did the BIST march with a stuck bit in each macro. The routing check found
+no violation, no open and no short over 137,508 signal nets; the drc check ran the deck on 114 of the die's 570
+windows and found no marker outside the 16 rules that stock blocks break too.
+
+Own checks on eco_metal (within ``make signoff``): 16 chains, 14,546 scan flops, 909 or 910 a chain, SCAN PASS on
+6_final.v (257 s); clk insertion 326.7 ps at SS and 241.3 ps at FF with OCV (350), skew 70.3 and 57.5 ps (80),
+clk_axi 308.0 ps and 10.0 ps at SS; SLVT 13.5% of 136,257 standard cells, utilization 51.8%; the floorplan check
+and the four-state simulation pass. The reports equal eco_vt's apart from the database's path and the scan
+simulation's run time.
+
+flow/scripts/picture.tcl draws eco_metal byte for byte as eco_vt (eco_vt.png): the cut is too small to show.
+
+The checks of the project's own checks and of the views on damaged inputs ran on eco_metal during the release run
+(below): ``make signoff-bad FLOW_VARIANT=eco_metal`` (scan chains, scan shift, clock report and cell mix each fail on
+their damaged copy and name the fault: 4 passed) and ``make views-bad`` (2 passed). ``make eco-metal-bad`` runs the
+metal ECO's check on eco_vt without the cut, where it fails on the 2 markers, as it must.
+
+Release run
+-----------
+
+After the record was committed (commit 5f8ce19), ``make signoff-command SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release`` ran
+the whole sign-off with the release bars on eco_metal (14:58 to 15:53), comparing its figures with that record:
+
+.. code-block:: text
+
+   signoff run signoff/srp.toml -j 12 --release
+   PASS  lock 2/2, rebuilt 9/9, size 2/2, placement 4/4, structure 7/7, design 14/14, grid 7/7, equiv 6/6,
+         bench 15/15, coverage 10/10, lvs 7/7, crossings 8/8, rtl 6/6, parasitics 3/3, electrical 19/19,
+         slack 54/54, corners 14/14, power 3/3, gatesim 24/24, drc 3/3, mutants 2/2, macros 15/15,
+         constrained 26/26, exceptions 3/3, clocks 21/21, sdc 29/29, ir 2/2, routing 6/6, goals 5/5
+   PASS  record       20 of 20 items passed, 0 s
+   figures: bench_lanes=2 bench_move_cycles=2441 bench_cycles=1.5597e+05 bench_bist_cycles=2570
+            synth_cells=1.3769e+05 die_area_um2=54699 core_area_um2=52643 cell_area_um2=18135
+            wire_length_um=9.4619e+05 power_mw=134.46 period_ns=1 setup_slack_ns=0.012595
+            hold_slack_ns=0.003717 ...
+   SIGNOFF PASS srp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every figure equals the record run's. This run is release 1.1 (doc/release_notes.rst).
+
+Stage times of the chain on this machine
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+   * - ``make final``
+     - 2 h 8 min
+   * - ``make eco`` (its extraction and shift-hold step in an earlier, failed attempt)
+     - 1 h 17 min for the repair and routing, 9 min for the report and GDS
+   * - ``make eco-route``
+     - 9 min
+   * - ``make eco2``
+     - 1 h 23 min
+   * - ``make eco2-route``
+     - 8 min
+   * - ``make eco-vt``
+     - 23 min
+   * - ``make eco-metal``
+     - 10 min
+   * - ``make views-parasitics views``
+     - 15 min
+   * - ``make signoff`` with ``--record`` (views' parasitics again, whole sign-off and own checks, 12 jobs)
+     - 77 min
+   * - ``make signoff-command SIGNOFF_ARGS=--release`` (12 jobs)
+     - 55 min
+
 Not run
 -------
 
-- The views of eco_vt (``make views-parasitics views``), the whole sign-off with ``--record`` and the own checks on
-  it (``make signoff``), and the release run: the session ended after ``make eco-vt``.
+- The chain from a clean clone, and as one ``make signoff`` command: the stages ran one after the other on one build
+  folder over two sessions. Each stage's stamp holds the content of its inputs, so a clean clone rebuilds the same
+  stages; whether it repeats them byte for byte at the pinned thread counts, as the release 1.0 build did, has not
+  been seen for this chain.
 - The own checks (scan chains, scan shift, clock report, cell mix, floorplan) on the base. The four-state check
   passed on the RTL of commit 648ebd9 (``scripts/xcheck.sh``).

@@ -9,7 +9,7 @@ over its 18 SRAMs and scan.
 ![routed layout of the signed-off database (trial-13, variant eco_metal), cells coloured by unit](runs/trial-13/eco_vt.png)
 
 The specification is in doc/plan.rst, the ports and registers in doc/interface.rst, the review of the plan in
-doc/design_review.rst, the notes for chip integration in doc/integration.rst, and the release in
+doc/design_review.rst, the notes for chip integration in doc/integration.rst, and the releases in
 doc/release_notes.rst.
 
 **The design on main is signed off** (run trial-13, runs/trial-13/record.rst). Its RTL repairs the four faults at
@@ -18,11 +18,13 @@ the reset ports and at accesses held by a search that release 1.0 has (design re
 eco_metal (the base, two ECO rounds, the Vt stage and one metal ECO, each a make target), ended SIGNOFF PASS in the
 whole sign-off run of ``make signoff SIGNOFF_ARGS=--record`` (29 checks passed; frozen, antenna, levels, faults and
 record not applicable), with setup +12.6 ps at SS and hold +3.7 ps in shift at SS, and the own checks pass 7 of 7.
+The release run with the release bars (``make signoff-command SIGNOFF_ARGS=--release``) then ended SIGNOFF
+PASS (30 passed, the record check's 20 items equal): this is release 1.1 (commit 5f8ce19, doc/release_notes.rst).
 The views in views/ are that database's. Every stage rebuilds from committed files; the stages ran one after the
 other on one machine's build folder over two sessions, and not from a clean clone.
 
 Release 1.0 (commit 98544ca, runs/release/record.rst) is the earlier signed-off design, on the RTL before the
-repairs; doc/release_notes.rst lists its faults. The picture shows the routed database of eco_metal, one colour a
+repairs; doc/release_notes.rst lists its known faults. The picture shows the routed database of eco_metal, one colour a
 unit: lane 0, lane 1, the reciprocal unit, the rate unit, the sequencer and BIST (flow/scripts/picture.tcl draws
 eco_metal and eco_vt byte for byte alike, since the metal ECO removes one via stack).
 
@@ -47,7 +49,8 @@ test, written in its commit and in the run record. Since the freeze:
 
 All figures come from trial-13's whole sign-off run on the variant eco_metal (``make -j6 signoff SIGNOFF_JOBS=12
 SIGNOFF_ARGS=--record`` on commit 592bbda, which wrote runs/signoff.csv) and from the own checks that the same command
-ran on that database (``make signoff-scripts``), unless a row names another run.
+ran on that database (``make signoff-scripts``), unless a row names another run. The release run on the same
+database read every recorded figure equal.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -79,8 +82,7 @@ ran on that database (``make signoff-scripts``), unless a row names another run.
 - **Trial-13 was built stage by stage on one machine, not from a clean clone.** ``make final`` ran from an empty
   build folder, and ``make eco`` to ``make eco-metal`` followed on the same folder over two sessions; every stage
   rebuilds from committed files, but the whole chain has not run again from a clean checkout, nor as one ``make
-  signoff`` command (it takes about 6 hours on this machine). The release run with the release bars
-  (``make signoff-command SIGNOFF_ARGS=--release``) on eco_metal is recorded in runs/trial-13/record.rst if it ran.
+  signoff`` command (about 6 hours and a half on this machine).
 - The router's last pass on eco2 reported no violation, but the sign-off's routing check found one marker on eco_vt:
   a patch at the M4 line end of ``gen_lane[0].u_lane/_39150_`` 18 nm from the off-track M4 enclosure of a VDD via
   stack. The metal ECO (``make eco-metal``, flow/scripts/eco_metal.tcl) removes that one stack, checked by the
