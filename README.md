@@ -88,6 +88,9 @@ database read every recorded figure equal.
   stack. The metal ECO (``make eco-metal``, flow/scripts/eco_metal.tcl) removes that one stack, checked by the
   router's checker around it; ``make eco-metal-bad`` shows that check failing without the cut. The cut names its
   shapes, so a rebuilt chain that routed differently stops there instead of cutting something else.
+- The header comments of mk/eco_route.mk and mk/eco_vt.mk still say that signoff/srp.toml judges their variant,
+  which is now eco_metal (mk/eco_metal.mk). They are stage inputs whose content the stamps and the views' headers
+  follow, so changing them would rerun those stages and rewrite the signed-off views' headers.
 - The ECO's incremental detailed routing met DRT-1231 (a pin without an access point) on an untouched net in every
   incremental attempt of both rounds of trial-13, on another net each time. After the first such error the round now routes
   the whole block again along its guides (59 minutes in the first round), so unchanged nets no longer keep the
