@@ -627,6 +627,26 @@ module srp_tb;
     expect_reg(ADDR_BIST_MAP, {14'h0, expected_map}, 32'h0003_FFFF, label);
   endtask
 
+  // RESET AFTER A FAILING MARCH
+  // A core reset of the minimum length, with bist_mode held high, must clear bist_done, bist_fail and BIST_MAP.
+  task automatic reset_after_march(input string label);
+    longint      first_low;
+    longint      release_edge;
+    logic [31:0] status;
+
+    if (!bist_done || !bist_fail)
+      fail({label, ": the march before the reset did not end failing"});
+    enter_core_reset(3, first_low);
+    release_core_reset(release_edge);
+    cycles(8);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail($sformatf("%s: bist_done %b and bist_fail %b after the core reset", label, bist_done, bist_fail));
+    read_reg(ADDR_STATUS, status);
+    if (status[2:1] !== 2'b00)
+      fail($sformatf("%s: STATUS reads %08h after the core reset", label, status));
+    expect_reg(ADDR_BIST_MAP, 32'h0, 32'h0003_FFFF, {label, ": BIST_MAP after the core reset"});
+  endtask
+
   task automatic run_bist();
     int    per_lane;
     string path;
@@ -652,6 +672,7 @@ module srp_tb;
     srp_fault_pkg::stuck_path = "u_seq";
     march(18'h1 << 17, "u_seq");
     srp_fault_pkg::stuck_path = "";
+    reset_after_march("u_seq");
     march(18'h0, "clean march after the faults");
     $display("FIGURE bist_cycles %0d", bist_cycles);
     @(negedge clk);
