@@ -21,7 +21,8 @@ record not applicable), with setup +12.6 ps at SS and hold +3.7 ps in shift at S
 The release run with the release bars (``make signoff-command SIGNOFF_ARGS=--release``) then ended SIGNOFF
 PASS (30 passed, the record check's 20 items equal): this is release 1.1 (commit 5f8ce19, doc/release_notes.rst).
 The views in views/ are that database's. Every stage rebuilds from committed files; the stages ran one after the
-other on one machine's build folder over two sessions, and not from a clean clone.
+other on one machine's build folder over two sessions, and not from a clean clone. The bench on main has one check
+more than the bench of that run, a core reset after a failing march (Open items).
 
 Release 1.0 (commit 98544ca, runs/release/record.rst) is the earlier signed-off design, on the RTL before the
 repairs; doc/release_notes.rst lists its known faults. The picture shows the routed database of eco_metal, one colour a
@@ -79,6 +80,12 @@ database read every recorded figure equal.
 
 ## Open items
 
+- The bench run ``bist`` resets the core for three ``clk`` edges after the failing march of ``u_seq`` and expects
+  ``bist_done``, ``bist_fail``, STATUS[2:1] and BIST_MAP cleared, a check newer than release 1.1 (commit 6ab4a05).
+  ``signoff run --only bench`` passes 15 of 15 items on the RTL and fails run ``bist`` on copies of the RTL without
+  the reset of BIST_MAP, of ``bist_done`` or of ``bist_fail``. The CI script on a clean clone of that commit passes
+  bench, coverage and mutants (the same six survivors). The RTL, netlists and views are those of release 1.1, but
+  neither the gate-level bench nor a release run has run the check.
 - **Trial-13 was built stage by stage on one machine, not from a clean clone.** ``make final`` ran from an empty
   build folder, and ``make eco`` to ``make eco-metal`` followed on the same folder over two sessions; every stage
   rebuilds from committed files, but the whole chain has not run again from a clean checkout, nor as one ``make
